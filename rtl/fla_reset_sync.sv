@@ -1,0 +1,20 @@
+// Reset synchronizer: asserts at once, releases after two clock edges.
+module fla_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  output logic rst_n
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      first_stage <= 1'b0;
+      rst_n <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      rst_n <= first_stage;
+    end
+  end
+
+endmodule
