@@ -1,0 +1,175 @@
+// Choice of the next cycle's pop, for a waiting lane or for a spill.
+module fla_stack_pop_scheduler (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             drain,
+
+  // pool state
+  input  logic [15:0]      waiting,
+  input  logic [15:0][1:0] oldest_lane,
+  input  logic [15:0][9:0] onchip,
+  input  logic [15:0][8:0] head,
+
+  // spill conditions
+  input  logic [15:0]      spill_allowed,
+  input  logic             spill_ready,
+  input  logic             spill_wanted,
+
+  // bank group kept free for a waiting run chunk
+  input  logic             avoid_en,
+  input  logic             avoid_group,
+
+  output logic             dequeue,
+  output logic [3:0]       dequeue_pool,
+  output logic             spill_start,
+  output logic [3:0]       spill_start_pool,
+
+  // pop registered for its bank-read cycle
+  output logic             pop_valid,
+  output logic [3:0]       pop_pool,
+  output logic [1:0]       pop_lane,
+  output logic             pop_spill
+);
+
+  logic [15:0]      poppable;
+  logic [15:0]      lane_request;
+  logic [15:0]      lane_grant;
+  logic             lane_go;
+  logic [3:0]       lane_pool;
+  logic [15:0]      spill_candidate;
+  logic [3:0]       quarter_valid;
+  logic [3:0][3:0]  quarter_pool;
+  logic [3:0][9:0]  quarter_count;
+  logic             best_valid;
+  logic [3:0]       best_pool;
+  logic             spill_go;
+  logic             final_found;
+  logic [3:0]       final_pool;
+  logic [9:0]       final_count;
+
+  function automatic logic [3:0] encode(input logic [15:0] one_hot);
+    encode = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (one_hot[i]) begin
+        encode = encode | 4'(i);
+      end
+    end
+  endfunction
+
+  // ELIGIBLE POOLS
+  // A pool popped in this cycle is left out of the next one, because its
+  // next slot is still being read from the link table.
+  for (genvar p = 0; p < 16; p++) begin : g_eligible
+    assign poppable[p] = onchip[p] != 10'd0
+                      && !(pop_valid && pop_pool == 4'(p))
+                      && !(avoid_en && head[p][8] == avoid_group)
+                      && !drain;
+    assign spill_candidate[p] = spill_allowed[p] && onchip[p] != 10'd0;
+  end
+
+  assign lane_request = poppable & waiting;
+
+  // LANE POPS
+  fla_stack_round_robin #(
+    .WIDTH (16)
+  ) u_lane_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (lane_request),
+    .advance (1'b1),
+    .grant   (lane_grant)
+  );
+
+  assign lane_go = lane_grant != 16'd0;
+  assign lane_pool = encode(lane_grant);
+  assign dequeue = lane_go;
+  assign dequeue_pool = lane_pool;
+
+  // SPILL SOURCE
+  // The pool with most chunks on chip is found over two cycles. The result
+  // may be stale, so it is checked again against the live conditions.
+  for (genvar k = 0; k < 4; k++) begin : g_quarter
+    logic       found;
+    logic [3:0] pool;
+    logic [9:0] count;
+    logic       found_q;
+    logic [3:0] pool_q;
+    logic [9:0] count_q;
+
+    always_comb begin
+      found = 1'b0;
+      pool = 4'(4 * k);
+      count = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (spill_candidate[4*k+i] && (!found || onchip[4*k+i] > count)) begin
+          found = 1'b1;
+          pool = 4'(4 * k + i);
+          count = onchip[4*k+i];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        found_q <= 1'b0;
+      end else begin
+        found_q <= found;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pool_q <= pool;
+      count_q <= count;
+    end
+
+    assign quarter_valid[k] = found_q;
+    assign quarter_pool[k] = pool_q;
+    assign quarter_count[k] = count_q;
+  end
+
+  always_comb begin
+    final_found = 1'b0;
+    final_pool = '0;
+    final_count = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (quarter_valid[k] && (!final_found || quarter_count[k] > final_count)) begin
+        final_found = 1'b1;
+        final_pool = quarter_pool[k];
+        final_count = quarter_count[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_valid <= 1'b0;
+    end else begin
+      best_valid <= final_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    best_pool <= final_pool;
+  end
+
+  assign spill_go = !lane_go && spill_wanted && spill_ready && best_valid
+                 && poppable[best_pool] && spill_allowed[best_pool];
+  assign spill_start = spill_go;
+  assign spill_start_pool = best_pool;
+
+  // POP REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_valid <= 1'b0;
+    end else begin
+      pop_valid <= lane_go || spill_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_pool <= lane_go ? lane_pool : best_pool;
+    pop_lane <= oldest_lane[lane_pool];
+    pop_spill <= !lane_go;
+  end
+
+endmodule
