@@ -1,0 +1,184 @@
+Dolerite-FLA design review
+==========================
+
+The table lists the findings of the plan's two reviews, each with the failing
+case worked through the plan. Rows R1 to R14 come from the first review and S1
+to S6 from the second. *Dolerite-FLA specification* holds each fix.
+
+The last column names the testbench run (``+test=NAME``) or flow run that will
+show each fix holds. None of these runs has been made yet, so every serious row
+stays open until its run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - Four lanes start stripes together. Lane 3's grant reaches the pick in
+       cycle 9, the head cache answers a cycle later, and ``resp_valid`` rises
+       in cycle 11.
+     - serious
+     - Pick at a fixed cycle 8, using the grant as it enters the lane. Data in
+       9, ``resp_valid`` in 10.
+     - ``workload`` (``first_alloc_latency_max`` at most 10)
+   * - R2
+     - Credits shared the charge channel. One tenant freeing at full rate on
+       four lanes puts lane 3's charge behind four credits and three charges,
+       answered in cycle 13.
+     - serious
+     - Charges have their own channel and strict priority. Other operations
+       use cycles with no charge waiting.
+     - ``workload`` (credits and ring writes pending at the four-lane start),
+       ``quota``
+   * - R3
+     - Two lanes charge tenant 5 (limit 8, in-use 0) in one cycle. The second
+       read precedes the first write, both are admitted and 16 extents go out.
+       A charge that wrote 64 bits also undid a ring limit write.
+     - serious
+     - Forward results in flight to a later operation of the same tenant.
+       Charges, credits and refunds write only in-use, the ring only the
+       limit.
+     - ``quota`` (same-tenant charges at the limit, charge next to a credit,
+       ring write between a charge's read and write)
+   * - R4
+     - Frees counted per tenant and lane. A tenant with limit 16 frees 4
+       extents on each lane, no count reaches 16, and it is refused while
+       holding nothing.
+     - serious
+     - Lanes pass each free's tenant to the top, which keeps one count a
+       tenant and credits 16 on each wrap.
+     - ``quota`` (16 frees over four lanes give one credit, read over the
+       ring)
+   * - R5
+     - A refill of pool 3 reads DRAM index 99 when a bulk free makes pool 3
+       the spill choice. The spill writes index 99, completes first, and the
+       refill returns the spilled chunk. Eight pointers are handed out twice.
+     - serious
+     - Spill a pool only with no refill of it outstanding, and refill only with
+       no spill of it awaiting its response.
+     - ``dram`` (AXI model completing writes ahead of reads, bulk free during
+       refills)
+   * - R6
+     - Core reset after a spill's write address and before its data. The next
+       write's data pairs with the old address, and old read data and write
+       responses land in new transfers.
+     - serious
+     - Drain AXI before the stack takes the reset, with a 1,024-cycle
+       time-out.
+     - ``core_reset`` (reset in mid-traffic with spills and refills in
+       flight, then the pointer count)
+   * - R7
+     - A spill gets DECERR after its slot was reused. The eight pointers exist
+       nowhere, and a later refill hands out undefined data as pointers.
+     - serious
+     - Keep each spilled chunk in a spill buffer until OKAY, and put it back on
+       chip on an error. Drop read data with an error and count the loss.
+     - ``axi_errors``
+   * - R8
+     - A 16-wide stripe is charged 16 and pool 11 runs dry after 15 extents.
+       The last extent stays charged, and the tenant drifts to refusal.
+     - serious
+     - Refund the extents not granted at the stripe's last extent. Refuse up
+       front when too few pools are available.
+     - ``quota`` (pool drained mid-stripe, refund read over the ring)
+   * - R9
+     - A core reset clears the crossing's acknowledge after the ring side
+       caught it, so the ring reads OK with data 0. A ring reset clears the
+       held address, so the core writes entry 0.
+     - serious
+     - Address and data registers of the crossing have no reset. Each side
+       waits for the other's handshake low after its own reset. Status 1 until
+       the quota walk ends.
+     - ``ring_reset``, ``core_reset`` (each reset in a ring access, and an
+       access in the first cycle after each reset)
+   * - R10
+     - Die 210 um tall with lanes 60 um and stack 88 um left a 62 um band of
+       about 2,000 um\ :sup:`2` of logic between them.
+     - serious
+     - Stack within a 12 um channel of the lanes, top's region west of it,
+       monitor beside the stack's south-west corner, die about 370 x 185 um.
+     - floorplan check, first top placement
+   * - R11
+     - The stack's SRAMs draw 48 mW over 0.018 mm\ :sup:`2`. At a 50 um bump
+       pitch the top's drop reads 2.2 to 4.6%, over a 2.25% share, and no bumps
+       were stated.
+     - serious
+     - 0.5% to each partition and 2.5% to the top. Each rail's bumps on a
+       40 um grid, fed on the straps under each pad.
+     - ``signoff`` ir at each level
+   * - R12
+     - The latency budget was set at SS only. Branches that match at SS differ
+       by about 30 ps at FF across 320 bits of shared top registers, and
+       510 ps reads 535 ps late-derated.
+     - minor
+     - Windows at both corners, and a set of top registers for each lane on
+       that lane's branch.
+     - flat timing at both corners with the budget check
+   * - R13
+     - The stack's named flops alone fill 200 x 88 um to 53%.
+     - minor
+     - Outline from cells and macros over the core, now about 206 x 97 um.
+     - floorplan check (utilization at the first floorplan)
+   * - R14
+     - A pop and a splice on one pool in one cycle, with the run's tail linked
+       to the old head, make the popped chunk reachable again.
+     - minor
+     - Link the tail to the old next in that case.
+     - ``merge``
+   * - S1
+     - Two spills of pool 2 write indices 5 and 6. The first gets SLVERR and
+       the second OKAY, so index 5 is a hole and a later refill reads it.
+     - serious
+     - At most one spill a pool awaits its response, and the DRAM count rises
+       only on OKAY.
+     - ``axi_errors`` (two spills of one pool, the first failing)
+   * - S2
+     - The initial fill of 4,096 pointers by frees gives 256 credits of 16 to a
+       tenant that was never charged. Its in-use wraps below zero and it is
+       refused from then on.
+     - serious
+     - Free bit 38 marks a free as uncharged (initial fill, extents handed out
+       before a core reset). It enters its pool without credit. Credits and
+       refunds hold in-use at 0.
+     - ``quota`` (uncharged frees not credited), ``workload`` (initial fill)
+   * - S3
+     - After a small fill all chunks sit in the lanes' head caches. The
+       stack's mask reads 0 and every stripe is refused up front while the
+       head caches hold pointers.
+     - serious
+     - The up-front check also counts pools with a pointer in this lane's head
+       cache.
+     - ``headcache`` (stack empty, head caches full, stripe granted)
+   * - S4
+     - An extent finds its remaining pools with empty head caches while their
+       fills are in flight. It is answered "no eligible pool" and refunded
+       although the pools hold chunks.
+     - serious
+     - Wait at pick while an unused, permitted pool is marked non-empty, then
+       answer status 2. The 10-cycle limit is for hits only.
+     - ``headcache`` (stripe waiting at pick for a fill), ``random``
+   * - S5
+     - Runs of one chunk at full free rate take two push operations each (chunk
+       and splice), over one a cycle with refills, so the free ports back up.
+       A chunk linked to the one before it breaks when runs interleave.
+     - serious
+     - A chunk reserves the run's next slot on arrival and writes its final
+       link at once. The last chunk also splices. One operation a chunk, one
+       run in progress a lane.
+     - ``merge``, ``workload`` (free rate at least 4,000 in 1,000 cycles)
+   * - S6
+     - At power-on the stack drains with random state, may raise AXI valids,
+       and waits the full time-out on a DDR controller that is itself in reset.
+     - serious
+     - When ``ring_rst_n`` is low at the start of a core reset, reset the stack
+       at once with AXI valids low and no drain.
+     - start of every run (both resets), ``core_reset`` (drain on a core reset
+       alone), ``ring_reset``
+
+Work that changes the architecture later gets the same review, and its rows
+are added here.

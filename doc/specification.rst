@@ -1,0 +1,779 @@
+Dolerite-FLA specification
+==========================
+
+Dolerite-FLA hands out and takes back 32-bit extent pointers for the four host
+lanes of the storage-array controller. Free pointers live in ``POOLS`` pools,
+one per media fault domain (16 now, 12 to 16 accepted after trial synthesis).
+Each pool is a linked stack of eight-pointer chunks. The top of each stack is
+on chip and the rest is in DRAM behind a 256-bit AXI4 master port.
+
+Each lane answers one allocate and takes one free a cycle, so the block
+sustains 3.6 billion allocations a second at 900 MHz. A lane serves allocates
+from a prefetched head cache of each pool and packs freed pointers back into
+chunks in a free batch buffer. A stripe of 8 to ``POOLS`` extents takes each
+extent from a different pool, the fullest first. Tenant quota is charged once
+a stripe and credited once every 16 freed extents.
+
+Ports, registers and the ports between levels are specified in *Dolerite-FLA
+interface*, and this note does not repeat its tables.
+
+Levels and units
+----------------
+
+The block is built in two levels. The lane and the stack partitions are
+hardened first, and the top places four lanes and one stack with its own logic
+and the quota SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - units
+     - memories
+     - cells (estimate)
+   * - top
+     - ``fla_top``
+     - quota unit, credit counters, per-lane registers, lane-to-stack arbiter,
+       reset and drain control, ring node (ring side and core side)
+     - 1 x ``fakeregfile_64x64`` (1R1W)
+     - 10,000
+   * - lane
+     - ``fla_lane``, 4 copies (``u_lane0`` to ``u_lane3``)
+     - request pipeline, stripe state, picker, head cache control, fill
+       requester, free batcher, run sender, response queue
+     - 2 x ``fakeregfile_128x64`` (1R1W)
+     - 20,000
+   * - stack
+     - ``fla_stack`` (``u_stack``)
+     - pool table, link table, slot bitmaps, two bank groups, pop scheduler,
+       run builder, fullness sorter, spill and refill engine, registers
+     - 8 x ``fakeram_256x64`` (1RW)
+     - 22,000
+
+That is 17 SRAMs, 52,000 unique cells and 112,000 placed cells. The pool count
+moves the size most. The first synthesis counts cells, and ``POOLS`` is then
+set within 12 to 16 to come nearest these estimates, with the rate unchanged.
+Pools at ``POOLS`` and above never hold a chunk, sort last with a count of 0
+and are never marked non-empty.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers in ``rtl/``
+(``fla_sram_*``, ``fla_clock_gate``, ``fla_sync``, ``fla_reset_sync``). The
+kit's fakeregfile models have the wrong ports, so the project keeps its own
+model of each macro under ``macros/``. The SRAMs return read data in the
+cycle after the read. The kit gives these macros a typical Liberty view only,
+so all SRAM timing and power figures here are estimates. We assume a
+clock-to-output of 220 ps with a 10% derate and a setup of 50 ps.
+
+Memories and word layouts
+-------------------------
+
+A chunk is 256 bits with pointer ``k`` in bits ``[32k+31:32k]``. A 64-bit word
+holds two pointers, the lower-numbered one in bits ``[31:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - size
+     - layout
+   * - lane head cache
+     - 1R1W 128 x 64
+     - Pool ``p`` owns words ``8p`` to ``8p+7``, a ring of 16 pointers in two
+       chunk slots of four words. Ring entry ``j`` is word ``8p + j/2``, low
+       half when ``j`` is even.
+   * - lane free batch buffer
+     - 1R1W 128 x 64
+     - Pool ``p`` owns words ``8p`` to ``8p+7`` as two halves of four words,
+       half ``h`` at ``8p + 4h``. Pointer ``k`` of a half goes to word
+       ``8p + 4h + k/2`` through the write mask, low half first.
+   * - stack banks
+     - 8 x 1RW 256 x 64
+     - Two groups of four banks. Slot ``s`` (0 to 511) is group ``s[8]``,
+       address ``s[7:0]``. A chunk fills one address across the four banks of
+       its group, bank ``b`` holding pointers ``2b`` and ``2b+1``.
+   * - link table
+     - 512 x 9 flops
+     - ``link[s]`` is the slot below ``s`` in its pool's stack. One write and
+       one read a cycle.
+   * - free-slot bitmaps
+     - 2 x 256 flops
+     - A bit is set while its slot holds no chunk and is not reserved.
+   * - quota table
+     - 1R1W 64 x 64
+     - One entry a tenant, limit ``[31:0]`` and in-use ``[63:32]``. Each half
+       is written alone through the mask.
+
+With 16 pools both lane memories are full. With 12 pools their top 32 words
+stay unused.
+
+For each pool the stack's pool table holds the head slot, the head's next slot,
+the chunks on chip, the chunks in DRAM, the DRAM region base and size, a queue
+of up to four waiting lanes in arrival order, and the state of its spill and
+refills. The next slot is kept ahead so that a pop needs no link read to find
+the chunk it hands out.
+
+The flop counts below are first numbers, from a generic synthesis of the RTL
+as it first stood (yosys, before technology mapping). They set the floorplan
+and the scan chains until the flow's first synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - main registers
+     - flops
+   * - lane
+     - response queue 16 x 40, fill queue of two chunks, return register,
+       fill and order input registers, host input registers, pipeline and
+       stripe state, head cache and batch counters
+     - 2,200
+   * - stack
+     - link table 4,608, slot bitmaps 512, pool table, spill buffer 4 x 256,
+       lane and AXI port registers with skid entries, sorter, run state
+     - 10,300
+   * - top
+     - per-lane registers, stack-side output registers, credit counters,
+       quota pipeline, ring node
+     - 3,420 on ``clk``, 80 on ``ring_clk``
+
+Allocate pipeline
+-----------------
+
+A request passes the lane in a fixed-depth pipeline, so the lane answers
+one extent a cycle. Cycle 0 is the cycle in which the request sits in the
+lane's input register. The table follows the first extent of a stripe on a
+head-cache hit.
+
+======= ==================================================================
+cycle   first extent of a stripe
+======= ==================================================================
+0       Request in the lane's input register. Decode, malformed check,
+        up-front check, stripe state.
+1       Charge (tenant, width) in the lane's ``quota_charge`` register.
+2       Charge in the top's input register. The arbiter may present its
+        tenant to the quota SRAM.
+2 to 5  The charge waits behind at most three other lanes' charges.
+3 to 6  SRAM data, forwarding, compare and add. Result registered.
+4 to 7  Grant in the top's output register for that lane.
+5 to 8  Grant in the lane's input register, then in its grant queue.
+8       Pick stage. Used-pool mask, pick and head-cache read address close
+        in this cycle.
+9       Head-cache data. The pointer is selected into the response register.
+10      The response register drives ``resp_valid``.
+======= ==================================================================
+
+The pick stage sits at a fixed cycle 8, and a grant that arrives early waits
+there in a queue of charge order. At most two stripes can lie between cycle 0
+and the pick stage, because a stripe has at least eight extents. An extent on
+a hit therefore takes 10 cycles, which meets the first-response limit.
+Later extents of a stripe skip the charge, and refused or malformed extents
+also skip the head-cache read.
+
+The bound rests on the quota arbiter. A lane sends at most one charge in 8
+cycles and charges take strict priority, so a charge waits behind at most three
+others and its grant reaches the lane by cycle 8. We measure the worst case
+with all four lanes starting stripes in the same cycle while credits and ring
+writes to the quota table wait.
+
+The picker takes the first rank in the fullness order whose pool is below
+``POOLS``, not excluded, not yet used by the stripe, and holds a pointer in this
+lane's head cache, counting the pick of the previous cycle. Per-pool
+eligibility is formed first and the rank is selected from it. This loop is the
+lane's longest path.
+
+If no pool is eligible for an extent of a granted stripe, the pick stage holds
+while some pool that is unused by the stripe, not excluded and below ``POOLS``
+is marked in the non-empty mask. The stages before it hold and
+``host_alloc_ready`` falls, while the stages after it drain. The extent is
+answered with status 2 (no eligible pool) only once no such pool is marked.
+The wait lets a head-cache fill arrive instead of refusing an extent whose pool
+still holds chunks. The 10-cycle limit applies to hits only, and a wait adds its
+cycles to each extent behind it. At the last extent of a granted stripe the
+lane sends one refund of the extents that got status 2.
+
+The up-front check at cycle 0 counts the pools that are below ``POOLS``, not
+excluded, and either marked in the non-empty mask or holding a pointer in this
+lane's head cache. A stripe is refused up front if that count is below its
+width. The head caches count too, because the mask shows only chunks in the
+stack and in DRAM.
+
+Quota pipeline
+--------------
+
+The quota unit starts one operation a cycle and takes three cycles for each.
+
+======= ==================================================================
+cycle   step
+======= ==================================================================
+q       The arbiter picks an operation and presents its tenant to the read
+        port.
+q+1     SRAM data. Results still in flight for the same tenant are
+        forwarded, the younger first. Compare and add. Result registered.
+q+2     Result written through the mask. A charge's grant is in the top's
+        output register for its lane.
+======= ==================================================================
+
+Forwarding covers the operation one cycle ahead, held in the result register,
+and the one two cycles ahead, whose write falls in the same cycle as this read
+(the SRAM then returns the old word). A ring write forwards its limit half and
+the other operations their in-use half, so each operation sees all earlier
+ones.
+
+Charges go first, in round robin among lanes. Ring accesses, refunds and
+credits use the cycles with no charge waiting, in that order. A ring access
+comes at most once a frame, so serving it first costs little. A lane sends at
+most one refund in 8 cycles and charges leave at least four free cycles in
+every 8, so a refund is served before the lane's next one. Credits wait as a
+count of pending credits per tenant, served in round robin among tenants, with
+all of one tenant's pending credits in one operation.
+
+The credit counters keep one 4-bit count a tenant and take up to four
+increments a cycle, one from each lane's ``free_tenant`` register. A count that
+wraps adds a pending credit of 16 for its tenant. Four lanes free at most four
+pointers a cycle, so all tenants together wrap at most once in 4 cycles.
+
+After a core reset the quota unit walks the table for 64 cycles, writing limits
+to all ones and in-use to zero.
+
+Head-cache fill
+---------------
+
+A lane asks for a chunk of pool ``p`` when ``p``'s head cache has room for
+eight pointers and no pop of ``p`` is outstanding. It keeps at most two pops
+outstanding and asks first for the pool with the fewest pointers. The timing
+below is the earliest, counted from the lane's pop register.
+
+========= ================================================================
+cycle     step
+========= ================================================================
+0         Pop in the lane's ``pop_*`` register.
+1         Pop in the top's per-lane pop register.
+2         Pop in the top's ``lane_pop_*`` register, after round robin among
+          lanes.
+3         Pop in the stack's input register. It joins its pool's queue.
+4         Earliest stack pop (see Stack).
+5         Bank data.
+6         Chunk in the stack's ``lane_fill_*`` register.
+7         Chunk in the top's fill register for that lane.
+8         Chunk in the lane's fill input register, then in its fill queue.
+9 to 12   Head-cache words written, one a cycle.
+10 to 13  Pointers eligible, two a cycle.
+========= ================================================================
+
+A pointer becomes eligible only after its word is written, so the head cache's
+read and write ports never meet on one word. The two-chunk fill queue holds
+all chunks that can be outstanding, so ``fill_*`` needs no ready. With two
+pops in flight and about nine cycles from pop to fill queue, a lane can receive
+16 pointers in nine cycles, well above the one a cycle it hands out.
+
+Free and run return
+-------------------
+
+======= ==================================================================
+cycle   free
+======= ==================================================================
+0       Free in the lane's input register. Pool and malformed check.
+1       Pointer written into its pool's current half. The tenant of a
+        charged, well-formed free is in the ``free_tenant`` register.
+2       Tenant in the top's input register. Its credit count advances.
+======= ==================================================================
+
+A half that holds eight pointers is full and waits for return, and the pool's
+next frees go to the other half. ``host_free_ready`` falls only in reset or
+while the free in the input register belongs to a pool with both halves full.
+
+============ =============================================================
+cycle        return
+============ =============================================================
+r            A full half is chosen once the return register is empty.
+r to r+3     Its four words are read, one a cycle. The half is free again
+             after the last read.
+r+1 to r+4   Data collected into the 256-bit return register.
+r+5          The return register drives ``ret_valid`` with ``ret_first`` and
+             ``ret_last``.
+r+6          Chunk in the top's per-lane return register (with skid entry).
+r+7          Chunk in the top's ``lane_ret_*`` register, after round robin
+             among lanes.
+r+8          Chunk in the stack's return input register.
+r+9          Earliest push (see Stack).
+============ =============================================================
+
+The lane returns all full halves of one pool as one run, so a run is one or
+two chunks. Runs of different lanes interleave at the stack, and each lane has
+at most one run in progress.
+
+Stack
+-----
+
+The stack moves at most one chunk out (the pop side) and one chunk in (the push
+side) a cycle. In a cycle the pop side reads one bank group and the push side
+writes the other, so both groups move a chunk.
+
+A pop is a lane's pop or a spill, and needs a chunk of its pool on chip. A pool
+serves its waiting lanes in arrival order, and pops that arrive in one cycle
+are ordered by lane number.
+
+======= ==================================================================
+cycle   pop
+======= ==================================================================
+s       The scheduler picks a pool with a waiting pop and a chunk on chip.
+        The head slot's group is read at its address. Head becomes next,
+        next becomes ``link[next]``, the on-chip count falls by one and the
+        slot is marked free.
+s+1     Bank data into the ``lane_fill_*`` register or a spill buffer entry.
+s+2     ``lane_fill_valid`` with the lane and pool.
+======= ==================================================================
+
+The push side does one operation a cycle, and each chunk costs one
+operation. Returned chunks, refills and failed spills (both runs of one) all
+go through it.
+
+======= ==================================================================
+cycle   push
+======= ==================================================================
+p       Chunk in the stack's return input register, or refill data in the
+        AXI read input register.
+p+1     Chunk written at its slot across the four banks of a group, with its
+        final link. A chunk that is not last reserves the run's next slot.
+        The last chunk splices the run onto its pool.
+p+2     A spliced chunk can be popped.
+======= ==================================================================
+
+A run's first chunk takes a free slot in the group that the pop side does not
+read that cycle. A later chunk goes into the slot reserved by the one before
+it. Its group is then fixed, and the pop scheduler picks a pool whose head lies
+in the other group, or waits a cycle. Each lane holds at most one reserved
+slot.
+
+A chunk that is not last links to the reserved slot, and the last chunk links
+to the pool's head. The splice makes the run's first chunk the head and the
+run's second chunk (for a run of one, the old head) the next, and adds the
+run's length to the on-chip count. This is the freelist join of the pooling
+scheme in *Design Alternatives for Caching Long Regions of the Dynamic
+Instruction Stream*, section 3.2, where a chain of freed lines joins the list
+in one update from its head and tail pointers. We join at the head of a stack
+instead of the tail of a queue.
+
+One-cycle merge
+~~~~~~~~~~~~~~~
+
+The pool table takes one pop and one splice a cycle, also on the same pool,
+and updates head, next and count in that cycle. ``H`` is the old head, ``N``
+the old next, ``F`` and ``S`` the run's first and second slots, and ``L`` its
+length.
+
+=============== ====== ======== ============================ ======== =====
+case            popped new head new next                     run tail count
+=============== ====== ======== ============================ ======== =====
+pop only        ``H``  ``N``    ``link[N]``                           -1
+splice only            ``F``    ``S``, or ``H`` if L is 1    ``H``    +L
+pop and splice  ``H``  ``F``    ``S``, or ``N`` if L is 1    ``N``    L-1
+=============== ====== ======== ============================ ======== =====
+
+A pop needs a chunk on chip, so an empty pool only takes a splice. When the
+pool held one chunk, ``N`` is none and the run becomes the whole pool. In the
+merged case the run's tail links to ``N``, so the popped chunk is never
+reachable again.
+
+Fullness order
+~~~~~~~~~~~~~~
+
+A sorter keeps the pools ordered by chunks on chip plus chunks in DRAM, largest
+first, by odd-even transposition. Even and odd phases alternate with up to
+eight compare-exchanges a cycle, and the sorter runs all the time. The list and
+the non-empty mask (pools with a chunk on chip or in DRAM) are registered onto
+``lane_order`` and reach each lane two cycles later through the top's per-lane
+order register. The order only steers picks, so a stale or partly sorted list
+costs balance and nothing else.
+
+Spill and refill
+~~~~~~~~~~~~~~~~
+
+The stack spills when fewer than 64 slots are free, from the pool with most
+chunks on chip. A spill is a pop whose chunk goes into one of four spill buffer
+entries and out as one AXI write. The stack refills a pool that has waiting
+pops and no chunk on chip, or fewer than 4 chunks on chip and chunks in DRAM.
+A refill is one AXI read whose data is pushed as a run of one. Addresses and
+region limits are in *Dolerite-FLA interface*, section DRAM port.
+
+If no slot is free and no pool can spill, ``lane_ret_ready`` stays low until a
+pop frees a slot, and the lanes' free ports back up behind it.
+
+DRAM ordering
+-------------
+
+The master uses one ID, so the slave answers reads in order and writes in
+order, but AXI4 orders no read against a write. Each pool's DRAM chunks form an
+array stack at its base. The rules below keep each index that a read can reach
+written once, and each index that a write reaches unread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - why it holds
+   * - A pool has at most one spill awaiting its write response.
+     - The spill writes index ``dram_count[p]`` and the count rises only on
+       OKAY. A failed spill leaves the count alone and the next spill writes
+       the same index, so a failure never leaves a hole below a success.
+   * - A pool is spilled only while no refill of it is outstanding.
+     - A refill lowers the count when issued. A spill behind it would write
+       the index being read, and a slave that completes the write first would
+       hand the spilled chunk out twice.
+   * - A pool is refilled only while no spill of it awaits its write response.
+     - The spilled index is not counted until OKAY, so a refill issued
+       meanwhile would read the wrong index and leave the spilled chunk
+       uncounted.
+   * - Up to two refills of one pool may be outstanding.
+     - Each lowers the count at issue, so they read different indices.
+   * - A spilled chunk stays in its spill buffer entry until the write
+       response. On SLVERR or DECERR it goes back on chip as a run of one and
+       error bit 0 is set.
+     - Its slot may already hold another chunk, so the buffer is the only
+       copy until the write is known good.
+   * - Read data with an error response is dropped, the count stays lowered,
+       error bit 1 is set and the lost-pointer count rises by 8.
+     - The index holds nothing that can be trusted, and the count lets
+       software account for all pointers.
+   * - A pool whose DRAM count equals its region size is not spilled.
+     - The next pool in the order is spilled instead.
+   * - On a core reset alone the stack drains before it is reset.
+     - Each accepted write address gets its data and all responses are
+       taken, so no transfer after the reset pairs with one from before.
+
+Regions of different pools must not overlap. The block does not check this.
+
+Clocks, resets and modes
+------------------------
+
+============== ========== ========== ====================================
+clock          ``func``   ``shift``  sinks
+============== ========== ========== ====================================
+``clk``        1.111 ns   10 ns      partitions, top core logic, quota SRAM
+``ring_clk``   4.0 ns     10 ns      ring node's ring side
+============== ========== ========== ====================================
+
+``ring_clk`` is asynchronous to ``clk``. In ``shift`` mode ``scan_en`` is 1,
+and in ``func`` it is 0. Wide registers that load rarely (fill queue, return
+registers, response queue entries, spill buffer entries, the fill output
+register) are clocked through ``fla_clock_gate``, whose test enable is
+``scan_en``, so gated registers shift.
+
+Signals cross between the domains only here:
+
+* ``rst_n`` passes ``fla_reset_sync`` on ``clk``, and ``ring_rst_n`` passes one
+  on ``ring_clk``. ``ring_rst_n`` also reaches ``clk`` through a synchronizer
+  for the power-on decision.
+* The ring node crosses each access with a four-phase request and acknowledge
+  through ``fla_sync``. Its address and data registers are held stable while a
+  request is up and have no reset. Only the request, the acknowledge and the
+  two state machines reset.
+* The core's ready level (not in reset, draining or walking) reaches the ring
+  side through ``fla_sync``.
+
+The held address and data paths are bounded to one ``clk`` period with clock
+latency ignored, and are not checked for hold. The request reaches the other
+side through two flops, at least one destination period after the data leaves
+its register, so the data has settled before it is used.
+
+Functional flops reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Only ``fla_reset_sync`` resets asynchronously. It asserts at
+once and releases after two edges. The top registers the core reset once more
+before it reaches each partition.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The top's reset control steps through four states.
+
+============ ===================== ===================================== =========
+state        lanes and top core    stack                                 ring core
+                                                                         access
+============ ===================== ===================================== =========
+drain        in reset              ``drain`` high, no lane traffic,       status 1
+                                   no new AXI address, W sent for each
+                                   accepted address, R and B dropped
+stack reset  in reset              in reset, every AXI valid low         status 1
+walk         in reset, quota walks in reset                              status 1
+run          running               running                               served
+============ ===================== ===================================== =========
+
+The stack raises ``drain_done`` once nothing is outstanding, or after 1,024
+cycles of drain. The top trusts ``drain_done`` only after ``drain`` has made
+the round trip through both port registers, so a stale level cannot end the
+drain. The stack reset lasts while ``rst_n`` is low, and the walk starts once it
+is high.
+
+The host ports stop being ready within two ``clk`` edges of ``rst_n`` falling.
+Requests and frees taken before then are dropped with the responses in flight,
+and no port accepts a transfer while the logic behind it is in reset. Pools
+start empty and are filled by uncharged frees.
+
+Power-on and ring reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``ring_rst_n`` is low at the start of a core reset, we take it as
+power-on. The stack is reset at once with every AXI valid low and no drain,
+because its flops hold random values and the DDR controller is in reset too.
+The drain runs only when the core is reset alone.
+
+On a ring reset alone the ring side returns to idle and ``ring_out`` carries
+idle flits. The core side finishes or drops the access it holds. After its own
+reset each side waits to see the other side's handshake signal low before it
+starts a new access.
+
+Scan
+----
+
+Every flop except the synchronizers' lies on a scan chain of one clock domain,
+at most 1,000 flops long, and no chain ends on a synchronizer's first stage.
+ASAP7's scan flop has only an inverted output, so chains invert. Chain counts
+come from ``fla_pkg``, and the top's scan ports map them as *Dolerite-FLA
+interface*, section Scan, gives.
+
+=========== ============ ====== =====================================
+level       domain       chains flops a chain (first number)
+=========== ============ ====== =====================================
+lane        ``clk``      4      about 550
+stack       ``clk``      10     about 1,030
+top         ``clk``      5      about 690
+top         ``ring_clk`` 1      about 80
+=========== ============ ====== =====================================
+
+The stack's count is over the 1,000-flop limit for ten chains.
+``STACK_SCAN_CHAINS`` must grow to 11 unless synthesis removes flops, which
+also widens ``scan_in`` and ``scan_out`` at the top by one bit.
+
+Floorplan
+---------
+
+The sizes below are first numbers, to be redone from the synthesized cell area.
+We count 0.08 um\ :sup:`2` a logic cell and 0.37 um\ :sup:`2` a scan flop
+(``SDFHx1``). Utilization is standard cells and macros over the core at the
+floorplan. Macro areas come from the kit's LEF: 280.9 um\ :sup:`2` a
+``fakeregfile_128x64``, 702.2 a ``fakeram_256x64`` and 234.1 a
+``fakeregfile_64x64``.
+
+====== ====== ====== ========== ========== ===== ======================
+block  flops  other  cell area  macro area util. core (um\ :sup:`2`)
+====== ====== ====== ========== ========== ===== ======================
+lane   2,200  17,800 2,238      562        54%   5,185 (80.3 x 64.6 um)
+stack  10,300 11,700 4,747      5,618      52%   19,933 (206.2 x 96.7 um)
+====== ====== ====== ========== ========== ===== ======================
+
+The lane keeps the 82:66 shape of the first plan, and four lanes with three
+10 um channels fill 351 of the die's 370 um. The stack's west edge must clear
+the monitor's keep-out, which sits over the middle of lane 1, so the stack is
+206.2 um wide when flush with lane 3's east edge and its height follows from
+the area. Its 84 um bank blocks fit with 12 um to spare.
+
+* Lane. The head cache sits at the west edge, mirrored so that its pins face
+  east. The free batch buffer sits at the east edge with its pins facing west,
+  and logic fills the space between. Host pins are on the south edge and all
+  other ports on the north edge.
+* Stack. Group 0 forms a 2 x 2 block at the west end and group 1 one at the
+  east end, each pair of banks facing a shared pin channel. The pool and link
+  tables lie in the middle. AXI pins are on the north edge, lane pins on the
+  south edge, and register, drain, clock, reset and scan pins on the west edge.
+* SRAM pins are on M4 at the macro's west edge. A macro rotated by 90 degrees
+  would put them off track, so macros are only mirrored.
+
+Top
+~~~
+
+================== ===================================== ==================
+object             lower left (um)                       size (um)
+================== ===================================== ==================
+die and core       (0, 0)                                370 x 185
+lanes 0 to 3       x = 9.4, 99.7, 190.0, 280.3, y = 6    80.3 x 64.6
+stack              (154.4, 82.6)                         206.2 x 96.7
+monitor keep-out   (127.4, 72.6)                         25 x 25
+================== ===================================== ==================
+
+The lanes sit along the south in lane order, 10 um apart. The stack sits north
+of lanes 1 to 3 across a 12 um channel, flush with lane 3's east edge. The
+top's own region lies west of the monitor and the stack, north of lane 0 and
+the west part of lane 1. It holds the ring node and the reset synchronizers at
+the west edge, the quota SRAM, the credit counters and the arbiter's control.
+
+The per-lane fill, order and return registers and the return multiplexer sit
+along the 12 um channel, next to each lane's north pins and the stack's south
+pins. Lane 0's set sits in the top's region just north of lane 0. A lane's set
+needs about 400 um\ :sup:`2` with buffers, which at 50% takes 80 x 10 um, so
+12 um leaves room for the clock trunk. The wide east-west buses (fill 263,
+return 266 and order 80 bits) outnumber the horizontal tracks of the channel on
+M4 and M6 (about 440), so they run on M6 over the north part of the lanes,
+whose own routing stops at M5.
+
+The monitor's keep-out sits 2 um above the middle of lane 1 and 2 um west of
+the stack's south-west corner, blocked for placement and for routing on M1 to
+M7. The lane keeps its north pins out of the middle 31 um of its edge, 3 um
+more than the keep-out on each side. The four lanes share one abstract, so all
+four leave that span empty. The clock enters on the west edge, and its trunk
+runs east along the channel and passes south of the monitor on M6 over lane 1.
+
+Pins
+~~~~
+
+Counts come from the port tables of *Dolerite-FLA interface*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - south
+     - north
+     - west
+   * - lane (789)
+     - 134: allocate 50, response 42, free 42
+     - 655: return 264, fill 261, order 80, charge 12, refund 12, tenant 7,
+       pop 6, grant 2, clock, reset and scan 11
+     - 
+   * - stack (1,368)
+     - 617: return 266, fill 263, order 80, pop 8
+     - 650: W 291, R 261, AW 47, AR 47, B 4
+     - 101: registers 76, scan 20, drain 2, clock, reset and scan enable 3
+   * - top (1,287)
+     - 536: 134 a lane, in lane order west to east
+     - 650: AXI, above the stack
+     - 101: scan 64, ring 32, clocks, resets and scan enable 5
+
+North and south pins use the vertical layers and west pins the horizontal ones.
+The lane's 655 north pins need about 31 um at 0.096 um on each of M3 and M5,
+and the lane has 45 um outside the monitor's span.
+
+Routing layers are M1 to M5 in a lane, M1 to M6 in the stack and M1 to M7 at
+the top. M8 and M9 carry power over everything, the monitor included.
+
+Power grid and bump map
+-----------------------
+
+A partition's grid ends on its top layer (M5 in a lane, M6 in the stack, with
+straps over the SRAMs). The top has its own grid to M7 and an M8 and M9 mesh
+over the whole die, which reaches the partitions with stacked vias.
+
+The block is fed by VDD and VSS bumps. Each rail's bumps form a 40 um grid, and
+the two grids are offset by 20 um in both directions. Pads are 16 um square.
+Coordinates are pad centres in um from the die's lower left corner.
+
+====== ========================== ========================== ======
+rail   x                          y                          bumps
+====== ========================== ========================== ======
+VDD    15 + 40i, i = 0 to 8       10 + 40j, j = 0 to 4       45
+VSS    35 + 40i, i = 0 to 8       30 + 40j, j = 0 to 3       36
+====== ========================== ========================== ======
+
+M9 straps run vertically and M8 straps horizontally, 2.0 um wide (the largest
+width these layers allow). Two straps of a pad's rail run under each pad
+column, 4 um either side of its centre, and two M8 straps run under each pad
+row in the same way, so rails alternate every 20 um on both layers. The IR
+analysis feeds each pad at six points, on its two M9 straps at the pad's centre
+and 6 um above and below it. A single point a bump would pass all of a pad's
+current through one spot of a thin M9 strap.
+
+The drop allowed on each rail is 3% of the supply, shared between the levels
+because their drops add. At the typical 0.70 V supply that is 3.5 mV in each
+partition (0.5%) and 17.5 mV at the top (2.5%), from the bump to the partition
+pin or top cell.
+
+We assume 6 mW a ``fakeram_256x64`` and 4 mW a 1R1W macro, which gives 8 mW a
+lane, 48 mW in the stack, 4 mW for the quota SRAM and 84 mW in all. These are
+estimates, since the macros have no power view. Logic power comes from the
+workload run's activity. The stack's banks alone draw 48 mW over about
+0.02 mm\ :sup:`2`, so the bumps over the stack set the top's drop.
+
+Clock latency budget
+--------------------
+
+Each partition and macro gets a budget for its own insertion (from its clock
+pin to its flops and SRAM clock pins) and for the top's latency to its clock
+pin, as a window at SS and at FF. All ``clk`` sinks land near 510 ps at SS. The
+SS windows are 25 ps either side of 230 and 280 ps, so a sink lands between 460
+and 560 ps. That keeps the skew across the hierarchy within 100 ps and the
+late-derated insertion within 588 ps, under the 595 ps limit.
+
+Gate delays scale by about 0.6 from SS to FF and wire delays do not. Inside a partition
+the tree is nearly all gates, so its window scales by 0.6. A delivered window
+scales by 0.6 too, and its upper edge keeps 30 ps more for the trunk's wire,
+because a long trunk branch and a short padded one that match at SS differ by
+about that much at FF. Each lane therefore has its own fill, order and return
+registers in the top, clocked from that lane's branch.
+
+================================== ========== ==========
+budget                             SS (ps)    FF (ps)
+================================== ========== ==========
+lane, inside                       205 to 255 123 to 153
+lane, delivered at its clock pin   255 to 305 153 to 213
+stack, inside                      255 to 305 153 to 183
+stack, delivered at its clock pin  205 to 255 123 to 183
+top's own flops and quota SRAM     460 to 560 276 to 366
+================================== ========== ==========
+
+Delivered latencies and the top's own sinks count from the top's ``clk`` pin.
+Both partitions' windows add up to the top's own, so every ``clk`` sink lands
+in one window at each corner. The budgets are first numbers. Each level's SDC
+carries its lines of the table, and flat extracted timing at both corners
+checks each partition and macro clock pin against them, with hold met across
+all boundaries in both modes. The ``ring_clk`` sinks are held only to the
+595 ps insertion limit, since that domain is asynchronous to ``clk``.
+
+Targets
+-------
+
+Timing is judged at SS (0.63 V, 100 C) with a 5% derate early and late, and
+hold also at FF. The SRAMs carry a 10% derate in place of their missing corner
+views.
+
+========================= =================================================
+target                    value
+========================= =================================================
+clock periods             ``clk`` 1.111 ns, ``ring_clk`` 4.0 ns, both 10 ns
+                          in ``shift``
+uncertainty               setup 30 ps, hold 8 ps
+clock insertion           at most 595 ps, late-derated, from the clock pin
+                          to any flop or SRAM
+clock skew                at most 100 ps across the hierarchy
+port budgets              host 444 ps, AXI 555 ps, ring 1.8 ns, scan 4.0 ns
+                          in ``shift``
+hold buffers              under 10% of cell area
+threshold voltage         SLVT at most 35% of cells, LVT unrestricted
+starting utilization      lane 54%, stack 52%
+channels                  at most 12 um between partitions
+static IR drop            3% a rail, 0.5% in each partition, 2.5% at the top
+rate                      at least 4,000 granted allocations and 4,000
+                          accepted frees in 1,000 cycles, all lanes
+first allocate response   at most 10 cycles on a head-cache hit
+cells (estimate)          lane 20,000, stack 22,000, top 10,000
+========================= =================================================
+
+Verification
+------------
+
+The self-checking top-level testbench drives all four lanes, an AXI slave model
+and the ring master, and checks against a reference model written from
+*Dolerite-FLA interface*. The AXI model has random latency, lets write
+responses lag reads, completes writes ahead of earlier reads to the same
+address, returns error responses on request and keeps answering through a core
+reset. Where the order is free the bench checks properties: the pools of a
+stripe are distinct and not excluded, no pointer is handed out twice, and all
+pointers are accounted for at the end. The partitions are tested where they
+stand in the top's bench. The workload run prints the rate and latency figures over a
+steady window. *Dolerite-FLA design review* names the run that covers each
+finding.
+
+Known weaknesses
+----------------
+
+* The block does not check that a freed pointer was handed out, so a double
+  free hands the pointer out twice.
+* The drain's time-out exists only so that a DDR controller that stopped
+  answering cannot hold the block in reset. A response that arrives after it
+  can pair with a transfer issued after the reset.
+* When no slot is free and no pool can spill, a lane's run in progress can wait
+  behind another lane's first chunk at the top's return multiplexer. Returns
+  resume when a pop frees a slot. This happens only when the block holds as
+  many free pointers as its chip and DRAM can store.
+* In the worst case, with every stripe of every lane refunded, refunds take all
+  the cycles that charges leave and credits wait. A tenant's pending count
+  holds 15 credits, so a wait of more than 240 of its frees would lose credits.
