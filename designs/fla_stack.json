@@ -1,0 +1,46 @@
+{
+  "top": "fla_stack",
+  "files": [
+    "rtl/fla_pkg.sv",
+    "rtl/fla_clock_gate.sv",
+    "rtl/fla_sram_1rw_256x64.sv",
+    "rtl/fla_stack*.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "fla_tb",
+    "files": [
+      "rtl/fla_sync.sv",
+      "rtl/fla_reset_sync.sv",
+      "rtl/fla_sram_1r1w_64x64.sv",
+      "rtl/fla_sram_1r1w_128x64.sv",
+      "rtl/fla_lane*.sv",
+      "rtl/fla_top*.sv",
+      "model/fla_model_pkg.sv",
+      "tb/fla_tb_pkg.sv",
+      "tb/fla_tb_axi.sv",
+      "tb/fla_tb_host.sv",
+      "tb/fla_tb_ring.sv",
+      "tb/fla_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_stack",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fla_model_pkg.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fla_stack/config.mk",
+    "sdc": ["constraints/fla_stack.func.sdc"]
+  },
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": ["Design Alternatives for Caching Long Regions of the Dynamic Instruction Stream, section 3.2"]
+  }
+}
