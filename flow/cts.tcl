@@ -1,0 +1,293 @@
+source flow/setup.tcl
+load_stage place
+
+set block [ord::get_db_block]
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_buffer BUFx12_ASAP7_75t_L
+
+# SRAM CLOCK PINS OFF
+# The tree builder puts SRAMs on a macro tree of their own, which clocks them
+# well before the flops around them. Their clock pins are taken off the net
+# here and hung on the nearest leaf of the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] || [regexp {clk$} [[$iterm getMTerm] getName]]} {
+      set net [$iterm getNet]
+      if {$net != "NULL"} {
+        lappend sram_clock_pins [list $iterm [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+proc sta_pin {iterm} {
+  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# CLOCK TREE
+# Clock wires are estimated on M5, set by prepare_design.
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+# SRAM CLOCK PINS ON
+# Each pin goes to the leaf of the ungated register tree whose buffer is
+# nearest, so the SRAM sees about the latency of its neighbouring flops.
+proc ungated_leaves {} {
+  set leaves {}
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output != "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match SDF* $master]} {
+        incr flops
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$flops > 0 && $driver != "NULL"} {
+      lappend leaves [list $net [$driver getInst]]
+    }
+  }
+  return $leaves
+}
+
+# The clock pins load 25 fF each, so every SRAM gets its own buffer, fed
+# from the parent of the nearest leaf so that it stands in for a leaf buffer.
+set leaves [ungated_leaves]
+set srams [dict create]
+foreach entry $sram_clock_pins {
+  lassign $entry iterm original
+  dict lappend srams [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $srams {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net inst
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $net $inst]
+    }
+  }
+  if {$best == ""} {
+    fail "no leaf net for $name"
+  }
+  lassign $best leaf_net leaf_buffer
+  foreach iterm $iterms {
+    $iterm connect $leaf_net
+  }
+  set buffer_name [string map {. _ / _ \\ "" \[ "" \] ""} $name]_clock
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [[$leaf_buffer findITerm A] getNet]
+  puts "SRAM $name clocked by [$buffer getName] from the parent of [$leaf_net getName]"
+}
+
+# LEGALIZE TREE
+detailed_placement
+
+# PROPAGATED CLOCKS
+# Port budgets count from the mean arrival at the registers, so the SDC is read
+# again now that the tree exists.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# GATED BRANCHES
+# The tree builder balances the clock gates' branches from its own delay
+# estimates, which left whole gated branches up to 40 ps late at SS. Each
+# branch, and each SRAM buffer, is moved against the timer: a late one is moved
+# up the tree to the ancestor net whose arrival best matches, an early one gets
+# a buffer ahead of its clock pin. The reference is the mean of the ungated
+# registers.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net != "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc branch_latencies {} {
+  set branches [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    if {[[$inst getMaster] isBlock]} {
+      set source [[[$iterm getNet] getFirstOutput] getInst]
+    } else {
+      set source [clock_source $iterm]
+    }
+    dict lappend branches [expr {$source == "" ? "ungated" : [$source getName]}] \
+      [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $branches
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc pin_arrival {iterm} {
+  expr {[get_property [sta_pin $iterm] arrival_max_rise] * 1.0}
+}
+
+# A pad buffer adds about 22 ps, so a branch within 12 ps is left alone.
+set gate_tolerance 12
+for {set round 0} {$round < 4} {incr round} {
+  set branches [branch_latencies]
+  set reference [mean [dict get $branches ungated]]
+  set moves 0
+  dict for {name values} $branches {
+    if {$name == "ungated"} {
+      continue
+    }
+    set offset [expr {[mean $values] - $reference}]
+    if {abs($offset) <= $gate_tolerance} {
+      continue
+    }
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    if {$clock_pin == "NULL"} {
+      set clock_pin [$gate findITerm A]
+    }
+    set arrival [pin_arrival $clock_pin]
+    if {$offset > 0} {
+      set best ""
+      set best_error [expr {abs($offset)}]
+      # An overshoot is taken too, since the next round pads early gates.
+      set net [$clock_pin getNet]
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL"} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        set upstream [$net getFirstOutput]
+        set earlier [expr {$upstream == "NULL" ? $arrival : $arrival - [pin_arrival $upstream]}]
+        set error [expr {abs($offset - $earlier)}]
+        if {$error < $best_error - 2 || ($best == "" && $offset - $earlier > -3 * $gate_tolerance)} {
+          set best $net
+          set best_error $error
+        }
+      }
+      if {$best != ""} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moves
+      }
+    } else {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [sta_pin $clock_pin]] \
+        -buffer_name clk_gate_pad -net_name clk_gate_pad
+      incr moves
+    }
+    puts [format "Gate %s: %+.1f ps against the ungated mean %.1f ps" $name $offset $reference]
+  }
+  if {$moves == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# LATENCY BUDGET
+# The window for the latency inside the block comes from the SDC. Sinks that
+# arrive early are pulled into it by buffers between the clk port and the root.
+proc sink_latencies {} {
+  set found [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+    dict for {corner seconds} $corners {
+      dict lappend found $corner [expr {$seconds * 1e12}]
+    }
+  }
+  return $found
+}
+
+proc report_latency {} {
+  global clock_latency_budget
+  dict for {corner values} [sink_latencies] {
+    set process [dict get {slow SS fast FF} $corner]
+    lassign [dict get $clock_latency_budget inside $process] low high
+    puts [format "clk latency at %s: min %.1f mean %.1f max %.1f ps over %d sinks, window %s to %s ps" \
+      $corner [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] \
+      [llength $values] $low $high]
+  }
+}
+
+report_latency
+lassign [dict get $clock_latency_budget inside SS] low high
+set target [expr {($low + $high) / 2.0}]
+set port_net [[[$block findBTerm clk] getNet] getName]
+set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+for {set pads 0} {[mean [dict get [sink_latencies] slow]] < $target - 10 && $pads < 8} {incr pads} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port_net -location [list $port_x $port_y] \
+    -buffer_name clk_root_pad -net_name clk_root_pad
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Root padding: $pads buffers"
+report_latency
+
+# TIMING REPAIR
+# Hold is repaired with a margin because flat timing of the assembled top reads
+# block hold 4 to 6 ps worse than the block alone. Inputs are held only to the
+# mean clock arrival, so each input flop on a late branch needs about 25 ps of
+# delay at FF. The HB delay cells, which the platform bars with the other
+# fractional drives, are freed for that, since BUFx2 alone took over 2,200
+# buffers.
+set setup_margin 10
+set hold_margin 8
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_dont_use [get_lib_cells {HB*}]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_supplies 1
+
+save_db cts
+
+# REPORTS
+estimate_parasitics -placement
+report_latency
+report_clock_skew -setup
+report_clock_skew -hold
+report_stage cts

@@ -1,0 +1,50 @@
+source flow/setup.tcl
+load_stage floorplan
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails and M5 to M7 straps serve the top's own cells and stop at the
+# partitions, whose abstracts block the layers they use. The M8 and M9 mesh
+# runs over everything, the monitor keep-out included, and carries the bumps.
+# Vias between M6 and M7 and between M8 and M9 are spaced wider than pdngen's
+# default arrays, which break the cut spacing of the rule deck.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 3.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITION GRIDS
+# A lane's M5 straps cross the M8 mesh and take stacked vias from it. The
+# stack's M6 straps run parallel to M8, so they are taken up by the M7 straps
+# that pass over the stack.
+define_pdn_grid -name lanes -macro -cells fla_lane -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M5 M8}
+define_pdn_grid -name stack -macro -cells fla_stack -voltage_domains CORE
+add_pdn_connect -grid stack -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# QUOTA MEMORY GRID
+define_pdn_grid -name quota -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid quota -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_db pdn
