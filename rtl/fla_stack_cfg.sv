@@ -29,17 +29,21 @@ module fla_stack_cfg (
   logic [3:0]  pool;
   logic [31:0] read_value;
   logic        taken;
+  logic        request_valid;
 
   // REQUEST CAPTURE
   // The request is sampled every cycle and ready is raised one cycle after
   // valid, so the access is served from registered address and data.
   always_ff @(posedge clk) begin
+    request_valid <= cfg_valid;
     request_write <= cfg_write;
     request_addr <= cfg_addr;
     request_data <= cfg_wdata;
   end
 
-  assign taken = cfg_valid && cfg_ready;
+  // The top holds valid until ready, so the registered valid stands for it
+  // and the port reaches only flops.
+  assign taken = request_valid && cfg_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
