@@ -15,12 +15,43 @@ global_connect
 # CHECKS
 # Loading the stage has already failed on a constraint that matches nothing.
 # Here the flow stops on an unconstrained endpoint, a macro off the plan or a
-# supply pin off the grid.
+# supply pin off the grid. At the top, an output that a partition ties to a
+# constant has no arc in the partition's Liberty view and reads as
+# unconstrained, so such outputs are listed and let through.
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_messages [utl::redirectStringEnd]
-puts -nonewline $setup_messages
-if {[string trim $setup_messages] != ""} {
+set findings {}
+set block_constants {}
+foreach line [split $setup_messages "\n"] {
+  set name [string trim $line]
+  if {$name == "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  set starts {}
+  if {$port != {}} {
+    set starts [get_fanin -to $port -flat -startpoints_only]
+  }
+  set constant [expr {[llength $starts] > 0}]
+  foreach pin $starts {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell == {} || ![[[sta::sta_to_db_inst $cell] getMaster] isBlock] ||
+        [llength [get_timing_edges -to $pin]] > 0} {
+      set constant 0
+    }
+  }
+  if {$constant} {
+    lappend block_constants $name
+  } else {
+    lappend findings $line
+  }
+}
+if {$block_constants != {}} {
+  puts "Outputs tied off inside a partition, not timed here: [join $block_constants {, }]"
+}
+if {$findings != {}} {
+  puts [join $findings "\n"]
   fail "check_setup reports unclocked, unconstrained or looped logic"
 }
 

@@ -29,7 +29,7 @@ while not node.at_end():
     kind = list(colors)[properties.source_layer - 1]
     properties.fill_color = colors[kind]
     properties.frame_color = colors[kind]
-    properties.dither_pattern = 1 if kind == "die" else 0
+    properties.dither_pattern = 1 if kind in ("die", "strap") else 0
     node.next()
 view.set_config("background-color", "#000000")
 view.max_hier()

@@ -72,13 +72,17 @@ proc ports_of {args} {
 }
 
 # The platform estimates clock wires at 51 ohm/um. The tree is built on M5
-# (19 ohm/um), so clock nets take that layer's values instead. Repair is barred
-# from the same cells as synthesis, so it never picks a scan flop or a clock
-# gate, nor the fractional drives that the platform keeps out for pin access.
+# (19 ohm/um), so clock nets take that layer's values instead. M8 and M9 have
+# no resistance in the platform, which stops the drop analysis of the top's
+# mesh, so they take the extraction rules' values. Repair is barred from the
+# same cells as synthesis, so it never picks a scan flop or a clock gate, nor
+# the fractional drives that the platform keeps out for pin access.
 proc prepare_design {} {
   global platform signal_layers clock_layers
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $::env(DONT_USE_CELLS)
 }

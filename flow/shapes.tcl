@@ -2,8 +2,8 @@ source flow/setup.tcl
 read_db $out/$::env(STAGE).odb
 
 # SHAPES FOR THE PICTURE
-# Die, instances by kind, placement blockages, supply straps on M5 and above
-# and signal pins, one rectangle a line in database units.
+# Die, instances by kind, placement blockages, the straps of the top supply
+# layer and signal pins, one rectangle a line in database units.
 set block [ord::get_db_block]
 set shapes [open $out/$::env(STAGE).shapes w]
 set die [$block getDieArea]
@@ -31,16 +31,25 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   puts $shapes "keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
+set straps {}
+set top_level 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
   }
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getRoutingLevel] >= 5} {
-        puts $shapes "strap [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]"
+      if {![$wire isVia]} {
+        set wire_level [[$wire getTechLayer] getRoutingLevel]
+        set top_level [expr {max($top_level, $wire_level)}]
+        lappend straps [list $wire_level [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
       }
     }
+  }
+}
+foreach strap $straps {
+  if {[lindex $strap 0] == $top_level} {
+    puts $shapes "strap [lrange $strap 1 end]"
   }
 }
 foreach bterm [$block getBTerms] {

@@ -5,7 +5,3 @@ export VERILOG_FILES = $(RTL_fla_stack)
 export SDC_FILE = $(PROJECT_DIR)/constraints/fla_stack.func.sdc
 export ADDITIONAL_LEFS = $(KIT_LEF)/$(MEMORY_fla_stack).lef
 export ADDITIONAL_LIBS = $(KIT_LIB)/$(MEMORY_fla_stack).lib
-
-# The 512 x 9 link table is built from flops, as planned, and is over the
-# default memory limit of the synthesis check.
-export SYNTH_MEMORY_MAX_BITS = 8192

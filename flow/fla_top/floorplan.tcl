@@ -98,14 +98,39 @@ place_macro -macro_name [[sta::sta_to_db_inst $quota] getName] -location [list $
 
 # MONITOR KEEP-OUT
 # Hard placement blockage and routing obstructions on M1 to M7. M8 and M9
-# carry the supply mesh over it.
+# carry the supply mesh over it. Rows through the keep-out are split around
+# it, so that no tap or filler lands inside.
 set block [ord::get_db_block]
 set box [lmap value [list $monitor_x $monitor_y [expr {$monitor_x + $monitor}] [expr {$monitor_y + $monitor}]] {
   ord::microns_to_dbu $value
 }]
+lassign $box keepout_left keepout_bottom keepout_right keepout_top
 odb::dbBlockage_create $block {*}$box
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+}
+
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] <= $keepout_bottom || [$row_box yMin] >= $keepout_top ||
+      [$row_box xMax] <= $keepout_left || [$row_box xMin] >= $keepout_right} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$row_box yMin]
+  set west_sites [expr {($keepout_left - [$row_box xMin]) / $site_width}]
+  set east_start [expr {[$row_box xMin] + (($keepout_right - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {([$row_box xMax] - $east_start) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site [$row_box xMin] $y $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+  }
 }
 
 check_macros
