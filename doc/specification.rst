@@ -31,29 +31,37 @@ and the quota SRAM.
      - module
      - units
      - memories
-     - cells (estimate)
+     - planned cells
+     - synthesized cells (r01)
    * - top
      - ``fla_top``
      - quota unit, credit counters, per-lane registers, lane-to-stack arbiter,
        reset and drain control, ring node (ring side and core side)
      - 1 x ``fakeregfile_64x64`` (1R1W)
-     - 10,000
+     - 14,300
+     - 14,321
    * - lane
      - ``fla_lane``, 4 copies (``u_lane0`` to ``u_lane3``)
      - request pipeline, stripe state, picker, head cache control, fill
        requester, free batcher, run sender, response queue
      - 2 x ``fakeregfile_128x64`` (1R1W)
-     - 20,000
+     - 9,700
+     - 9,666
    * - stack
      - ``fla_stack`` (``u_stack``)
      - pool table, link table, slot bitmaps, two bank groups, pop scheduler,
        run builder, fullness sorter, spill and refill engine, registers
      - 8 x ``fakeram_256x64`` (1RW)
-     - 22,000
+     - 47,500
+     - 47,458
 
-That is 17 SRAMs, 52,000 unique cells and 112,000 placed cells. The pool count
-moves the size most. The first synthesis counts cells, and ``POOLS`` is then
-set within 12 to 16 to come nearest these estimates, with the rate unchanged.
+That is 17 SRAMs, about 71,500 unique cells and 100,400 placed cells. The
+first plan estimated 10,000 for the top, 20,000 for a lane and 22,000 for the
+stack (52,000 unique, 112,000 placed), and set ``POOLS`` within 12 to 16 to
+come nearest them. The first synthesis (run r01) put the lane at half its
+estimate with 16 pools and the stack at 2.2 times its own, mostly in the link
+table and slot maps, which do not scale with ``POOLS``. We therefore keep
+``POOLS`` at 16, the count nearest the estimates, and plan the sizes above.
 Pools at ``POOLS`` and above never hold a chunk, sort last with a count of 0
 and are never marked non-empty.
 

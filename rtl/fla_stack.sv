@@ -64,6 +64,15 @@ module fla_stack (
   input  logic         axi_rlast
 );
 
+  // LOCAL RESET
+  // The top's reset reaches about 9,000 flops here, so it is registered once
+  // at the port before it spreads across the partition.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Chains are stitched by the flow
   assign scan_out = '0;
   logic [9:0] unused_scan_in;
@@ -73,7 +82,7 @@ module fla_stack (
   logic drain_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       drain_seen <= 1'b0;
     end else begin
       drain_seen <= drain;
@@ -97,7 +106,7 @@ module fla_stack (
     .WIDTH (6)
   ) u_pop_input (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n           (local_rst_n),
     .stop      (drain_seen),
     .in_valid  (lane_pop_valid),
     .in_ready  (lane_pop_ready),
@@ -111,7 +120,7 @@ module fla_stack (
     .WIDTH (264)
   ) u_ret_input (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n           (local_rst_n),
     .stop      (drain_seen),
     .in_valid  (lane_ret_valid),
     .in_ready  (lane_ret_ready),
@@ -132,7 +141,7 @@ module fla_stack (
 
   fla_stack_pop_queue u_pop_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n              (local_rst_n),
     .enqueue      (pop_in_take),
     .enqueue_pool (pop_in_pool),
     .enqueue_lane (pop_in_lane),
@@ -160,7 +169,7 @@ module fla_stack (
 
   fla_stack_pop_scheduler u_scheduler (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n                  (local_rst_n),
     .drain            (drain_seen),
     .waiting          (waiting),
     .oldest_lane      (oldest_lane),
@@ -201,7 +210,7 @@ module fla_stack (
 
   fla_stack_pool_table u_pool_table (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n               (local_rst_n),
     .pop_en        (pop_valid),
     .pop_pool      (pop_pool),
     .pop_slot      (pop_slot),
@@ -220,7 +229,7 @@ module fla_stack (
 
   fla_stack_link_table u_link_table (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en    (scan_en),
     .write_en   (link_en),
     .write_slot (link_slot),
@@ -240,7 +249,7 @@ module fla_stack (
   for (genvar g = 0; g < 2; g++) begin : g_slots
     fla_stack_slot_map u_slot_map (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n              (local_rst_n),
       .take         (slot_take[g]),
       .pop_release   (pop_valid && !pop_spill && pop_slot[8] == 1'(g)),
       .pop_addr      (pop_slot[7:0]),
@@ -253,7 +262,7 @@ module fla_stack (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       spill_wanted <= 1'b0;
     end else begin
       spill_wanted <= 10'(free_count[0]) + 10'(free_count[1]) < 10'd64;
@@ -346,7 +355,7 @@ module fla_stack (
   logic         fill_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       read_valid <= 1'b0;
     end else begin
       read_valid <= pop_valid;
@@ -365,7 +374,7 @@ module fla_stack (
 
   // FILL OUTPUT
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       lane_fill_valid <= 1'b0;
       lane_fill_lane <= '0;
       lane_fill_pool <= '0;
@@ -403,7 +412,7 @@ module fla_stack (
 
   fla_stack_dram u_dram (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n                  (local_rst_n),
     .scan_en          (scan_en),
     .drain            (drain_seen),
     .drain_done       (drain_done),
@@ -466,7 +475,7 @@ module fla_stack (
   // FULLNESS ORDER
   fla_stack_order u_order (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n              (local_rst_n),
     .onchip       (onchip),
     .dram_count   (dram_count),
     .refill_count (refill_count),
@@ -477,7 +486,7 @@ module fla_stack (
   // REGISTERS
   fla_stack_cfg u_cfg (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n              (local_rst_n),
     .cfg_valid    (cfg_valid),
     .cfg_ready    (cfg_ready),
     .cfg_write    (cfg_write),
