@@ -1,0 +1,76 @@
+# PROJECT CHECKS
+# A check that misses, or lacks an input, stops make, so run them all with make -k checks.
+CHECK_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+SCAN_CHECKS = $(foreach level,$(LEVELS),check-scan-$(level))
+HOLD_CHECKS = $(foreach level,$(LEVELS),check-hold-$(level))
+SLVT_CHECKS = $(foreach level,$(LEVELS),check-slvt-$(level))
+UTILIZATION_CHECKS = $(foreach level,$(PARTITIONS),check-utilization-$(level))
+
+.PHONY: checks check-four-state check-channels check-flat-timing check-cases \
+  $(SCAN_CHECKS) $(HOLD_CHECKS) $(SLVT_CHECKS) $(UTILIZATION_CHECKS)
+
+checks: check-four-state $(SCAN_CHECKS) $(HOLD_CHECKS) $(SLVT_CHECKS) $(UTILIZATION_CHECKS) check-channels \
+  check-flat-timing
+
+check-four-state:
+	scripts/four_state.sh
+
+$(SCAN_CHECKS): check-scan-%:
+	scripts/scan_shift.sh $*
+
+$(HOLD_CHECKS): check-hold-%:
+	LEVEL=$* $(CHECK_OPENROAD) scripts/hold_buffers.tcl
+
+$(SLVT_CHECKS): check-slvt-%:
+	LEVEL=$* $(CHECK_OPENROAD) scripts/slvt_share.tcl
+
+$(UTILIZATION_CHECKS): check-utilization-%:
+	LEVEL=$* $(CHECK_OPENROAD) scripts/start_utilization.tcl
+
+check-channels:
+	$(CHECK_OPENROAD) scripts/channels.tcl
+
+check-flat-timing:
+	scripts/flat_timing.sh
+
+# BAD INPUTS
+# Each check must fail on its case from tests/cases, applied here to a copy of the RTL or of the lane's and
+# stack's own databases, and must fail for the planted fault: its log is searched for the line that names it.
+CASES = build/checks/cases
+
+check-cases:
+	mkdir -p $(CASES)
+	patch -s -o - rtl/fla_lane_free.sv tests/cases/fla_lane_free.ready_unreset.patch > $(CASES)/fla_lane_free.sv
+	! OUT=$(CASES)/four_state scripts/four_state.sh $(CASES)/fla_lane_free.sv > $(CASES)/four_state.log
+	grep -m 4 '^UNKNOWN host[0-3]_free_ready' $(CASES)/four_state.log
+
+	INPUT_DB=build/fla_lane/place.odb REPORT=build/fla_lane/scan_chains.rpt OUTPUT_DB=$(CASES)/scan_cut.odb \
+	  $(CHECK_OPENROAD) tests/cases/scan_cut.tcl
+	! DB=$(CASES)/scan_cut.odb OUT=$(CASES)/scan_cut scripts/scan_shift.sh fla_lane > $(CASES)/scan_cut.log
+	grep 'scan_in\[2\]: cut after' $(CASES)/scan_cut.log
+	grep '^chain 2: FAIL' $(CASES)/scan_cut.log
+
+	INPUT_DB=build/fla_lane/place.odb OUTPUT_DB=$(CASES)/hold_overrepair.odb \
+	  $(CHECK_OPENROAD) tests/cases/hold_overrepair.tcl
+	! LEVEL=fla_lane DB=$(CASES)/hold_overrepair.odb $(CHECK_OPENROAD) scripts/hold_buffers.tcl > $(CASES)/hold.log
+	grep 'not under 10%: FAIL' $(CASES)/hold.log
+
+	INPUT_DB=build/fla_lane/place.odb OUTPUT_DB=$(CASES)/slvt_swap.odb $(CHECK_OPENROAD) tests/cases/slvt_swap.tcl
+	! LEVEL=fla_lane DB=$(CASES)/slvt_swap.odb $(CHECK_OPENROAD) scripts/slvt_share.tcl > $(CASES)/slvt.log
+	grep 'against at most 35%: FAIL' $(CASES)/slvt.log
+
+	INPUT_DB=build/fla_lane/floorplan.odb OUTPUT_DB=$(CASES)/utilization_wide.odb \
+	  $(CHECK_OPENROAD) tests/cases/utilization_wide.tcl
+	! LEVEL=fla_lane DB=$(CASES)/utilization_wide.odb $(CHECK_OPENROAD) scripts/start_utilization.tcl \
+	  > $(CASES)/utilization.log
+	grep 'within 1 point: FAIL' $(CASES)/utilization.log
+
+	OUTPUT_DB=$(CASES)/channels_wide.odb $(CHECK_OPENROAD) tests/cases/channels_wide.tcl
+	! DB=$(CASES)/channels_wide.odb $(CHECK_OPENROAD) scripts/channels.tcl > $(CASES)/channels.log
+	grep 'channels over 12 um.*FAIL' $(CASES)/channels.log
+
+	tests/cases/flat_missing_top.sh $(CASES)/flat_missing_top
+	! BUILD_ROOT=$(CASES)/flat_missing_top OUT=$(CASES)/flat_timing scripts/flat_timing.sh > $(CASES)/flat_timing.log
+	grep 'FAIL: no netlist for fla_top' $(CASES)/flat_timing.log
+	@echo "every check failed on its planted fault"
