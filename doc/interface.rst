@@ -174,9 +174,18 @@ A lane accepts one request a cycle while ``resp_ready`` is held high. On a
 head-cache hit every extent is answered exactly 10 cycles after the cycle in
 which it was accepted (the cycle after the transfer, counted as cycle 0, to the
 cycle in which ``resp_valid`` is high with it). A response that finds
-``resp_ready`` low waits in a 16-entry response queue, and ``alloc_ready`` is
-low whenever the queue could not hold every request in flight. A wait at the
-pick stage (rule 4) adds its cycles to every extent behind it.
+``resp_ready`` low waits in a 16-entry response queue. ``alloc_ready`` is low
+in these cases:
+
+* the requests in flight (input skid entry, stages 0 to 9 and the response
+  queue) would reach 16,
+* in the cycle after any stall at the pick stage,
+* while the input skid entry holds a request.
+
+At most one request is accepted after a wait starts. A wait at the pick stage
+(rule 4) adds its cycles to every extent behind it. A stripe whose grant has
+not arrived when its first extent reaches the pick stage also holds the pick
+stage until the grant arrives.
 
 Free
 ----
@@ -201,9 +210,10 @@ Free
      - must be zero
 
 A free whose pointer is malformed, or whose reserved bit is set, is accepted
-and dropped. A lane accepts one free a cycle. ``free_ready`` falls only while
-the lane is in reset or while the pool of the free at the head of its input
-register has both halves of its batch buffer full.
+and dropped. A lane accepts one free a cycle. ``free_ready`` is low in reset
+and while the lane's free skid entry is occupied. The skid entry fills when the
+free in the input register finds both halves of its pool's batch buffer full,
+so ``free_ready`` can fall one cycle after that condition arises.
 
 Each charged free counts once for its tenant in the top, whatever its lane.
 The top keeps a 4-bit count a tenant, and each time a count wraps from 15 to
@@ -225,8 +235,8 @@ the quota unit serves them, and each sees the result of every earlier one.
      - effect
    * - charge (tenant, width)
      - if in-use + width <= limit, in-use += width and the stripe is granted; otherwise nothing changes and it is refused
-   * - credit (tenant)
-     - in-use -= 16, held at 0
+   * - credit (tenant, n)
+     - in-use -= 16 x n, held at 0, with the same result as n credits of 16 in a row
    * - refund (tenant, count)
      - in-use -= count, held at 0
    * - ring write of a limit
@@ -234,12 +244,19 @@ the quota unit serves them, and each sees the result of every earlier one.
    * - ring read
      - returns the limit or the in-use value
 
-Charges are served ahead of credits, refunds and ring accesses, in round
-robin among lanes. Charges from several lanes in one cycle are served in an
-order that is free, so at the limit which of them is granted is free; the sum
-of the granted widths never takes in-use over the limit. Credits, refunds and
-ring accesses are served in cycles with no charge waiting. A ring write of a
-limit served before a charge is seen by that charge.
+Charges are served first, in round robin among lanes. Charges from several
+lanes in one cycle are served in an order that is free, so at the limit which
+of them is granted is free. The sum of the granted widths never takes in-use
+over the limit. In cycles with no charge waiting the quota unit serves, in
+this order:
+
+* a ring access,
+* refunds, in round robin among lanes,
+* credits, in round robin among tenants, at most every other cycle.
+
+A tenant's pending wraps (up to 15) are served as one credit with n equal to
+their number. A ring write of a limit served before a charge is seen by that
+charge.
 
 Held at 0 means that a credit or refund never takes in-use below zero.
 Software marks frees of never-charged pointers as uncharged, so the hold
@@ -277,18 +294,29 @@ stack keeps them apart by pool:
   only while no spill of it awaits its write response.
 * A spill writes index ``dram_count[p]``, and the count rises when the write
   response is OKAY. A refill reads index ``dram_count[p] - 1``, and the count
-  falls when the read is issued. Up to two refills of one pool may be
-  outstanding.
-* A spilled chunk stays in a spill buffer until its write response. On an
-  error response (SLVERR or DECERR) it goes back on chip as a run of one, the
-  count is left alone and error bit 0 is set.
+  falls when the read is issued. Up to four reads are outstanding in all, and
+  up to two of one pool.
+* A spilled chunk stays in its own bank slot until its write response, and the
+  four spill buffer entries hold slot numbers. On OKAY the slot is freed. On
+  an error response it is spliced back onto its pool as a run of one with no
+  bank write, the count is left alone and error bit 0 is set.
 * Read data with an error response is dropped, the count stays decremented,
   error bit 1 is set and the lost-pointer count rises by 8.
 * A pool whose DRAM count equals its region size is not spilled.
+* Only bit 1 of ``bresp`` and ``rresp`` marks an error (SLVERR or DECERR).
+  A write response or read data that arrives with nothing outstanding, which
+  can happen after a drain timed out, is ignored.
+
+Read data lands in one 256-bit refill entry. ``axi_rready`` is registered and
+is low while the entry is held.
 
 The stack spills when fewer than 64 chunk slots are free, from the pool with
-most chunks on chip, and refills a pool that has waiting pops and no chunk
-on chip, or fewer than 4 chunks on chip and chunks in DRAM.
+most chunks on chip. Lane pops take priority over spills, and a spill starts
+only while the AW and W channels are idle, with at most four spills awaiting
+their responses. A pool is refilled when it has chunks in DRAM, its chunks on
+chip plus its refills in flight number fewer than 4, and fewer than two of its
+refills are in flight. Pools with waiting lanes and no chunk on chip are
+refilled first.
 
 Register ring
 -------------
@@ -320,11 +348,33 @@ from ``ring_in`` to ``ring_out`` with one ring cycle of delay. A request for
 node 1 is replaced by idle flits, and its response frame is sent later as
 four consecutive flits. The ring master keeps one access on the ring at a
 time, so ``ring_in`` is idle while the response is sent. A non-idle flit
-that arrives while the node sends its response is lost.
+that arrives while the node sends its response is lost, and a request frame
+for node 1 that arrives while an access is pending is consumed and gets no
+response. After ``ring_rst_n`` rises the node listens from the third
+``ring_clk`` edge (the reset synchronizer's delay), and flits before that are
+lost.
 
 Status 0 is done, 1 is core not ready (the core is in reset, draining or
 walking the quota table), 2 is an unknown address. A write with status 1 or
-2 changes nothing.
+2 changes nothing, and a read answered with status 1 or 2 returns data 0.
+The response of a write echoes the write data.
+
+The node's latency, from the last request flit on ``ring_in`` to the first
+response flit on ``ring_out``, depends on the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ring cycles
+   * - quota limit or in-use
+     - 9
+   * - stack register
+     - 9 to 10
+   * - unknown address, or write to an in-use register
+     - 8
+   * - core not ready (status 1)
+     - about 5
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +386,7 @@ walking the quota table), 2 is an unknown address. A write with status 1 or
      - quota limit of tenant ``t``, 0 to 63
      - read, write
    * - ``0x0040 + t``
-     - quota in-use of tenant ``t``
+     - quota in-use of tenant ``t`` (a write is answered with status 0 and changes nothing)
      - read
    * - ``0x0100 + p``
      - DRAM region base of pool ``p``; bits ``[4:0]`` read as 0
@@ -357,7 +407,11 @@ walking the quota table), 2 is an unknown address. A write with status 1 or
      - pointers lost to read errors; a write clears it
      - read, write
 
-Pool registers at ``POOLS`` and above, and every other address, are unknown.
+Pool registers at ``POOLS`` and above, and every other address, are unknown,
+and the top answers them with status 2. A write to a read-only stack register
+is passed to the stack and changes nothing. An error in the same cycle as a
+write that clears its bit leaves the bit set. A read error in the same cycle
+as a write of ``0x0141`` clears the count first and then adds 8.
 Region registers reset to 0, so a pool spills nothing until software sets
 its size. Software sets a region while the pool's DRAM count is 0.
 
@@ -366,23 +420,29 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` each pass a reset synchronizer in the top.
 
-Core reset alone. From the first synchronized cycle of ``rst_n`` low, no
-host port is ready, the lanes and the top's core logic are held in reset,
+Core reset alone. Once ``rst_n`` low has passed the synchronizer, no host
+port is ready (exact timing under Ports between levels), the lanes and the top's core logic are held in reset,
 and responses in flight are dropped. The stack stops taking lane traffic and
 drains AXI: it issues no new address, sends the data of every accepted write
 address, and accepts and drops read data and write responses until none is
-outstanding, or for at most 1,024 cycles. Then the stack takes the reset.
+outstanding, or for at most 1,024 cycles. The stack sees ``drain`` one cycle
+late, so one AR or AW can still be issued in the cycle ``drain`` rises, and
+that transfer is completed normally. The stack then raises ``drain_done``,
+which stays high until the stack takes the reset.
 Once ``rst_n`` is high and the drain has ended, the quota unit walks its
 table for 64 cycles (limits to all ones, in-use to zero), and then the host
 ports become ready. Pools start empty and are filled by frees (marked
 uncharged).
 
 Power-on. When ``ring_rst_n`` is low at the start of a core reset, the stack
-takes the reset at once, with every AXI valid low and no drain.
+takes the reset at once, with every AXI valid low and no drain. Whenever both
+resets are low the stack goes to reset from any state, which also ends a
+drain that a ring reset overtakes.
 
 Ring reset alone. The ring side returns to idle and ``ring_out`` carries idle
-flits. An access that the core side holds is finished or dropped there. After
-its own reset each side waits to see the other side's handshake signal low
+flits. An access that the core side holds is finished there without an
+acknowledge, because the core side copied its address and data when it took
+the request. After its own reset each side waits to see the other side's handshake signal low
 before it starts a new access.
 
 Scan
@@ -409,8 +469,13 @@ through inverting scan flops, so the pattern at ``scan_out`` may be inverted.
 Ports between levels
 --------------------
 
-Every port between levels is registered on both sides. A ready signal comes
-from a register of the receiving side, which holds a skid entry.
+Every output between levels comes from a register. The top holds one pop
+entry and one return entry for each lane, each with a registered ready, so a
+lane moves at most one pop or one chunk every two cycles. The top uses the
+stack's ``lane_pop_ready``, ``lane_ret_ready`` and ``cfg_ready`` directly. In
+the lane, ``pop_ready``, ``ret_ready``, ``host_resp_ready`` and the valid
+inputs reach flops through shallow logic, and ``fill_pool`` and ``fill_data``
+are captured straight into the lane's two fill entries.
 
 Lane (``fla_lane``), host ports on the south edge, the rest on the north edge.
 
@@ -436,7 +501,7 @@ Lane (``fla_lane``), host ports on the south edge, the rest on the north edge.
    * - ``quota_charge_valid``, ``quota_charge_tenant``, ``quota_charge_width``
      - out
      - 1, 6, 5
-     - a stripe's charge, once a stripe, at most once in 8 cycles
+     - a stripe's charge, once a stripe, at most once in 8 cycles and at most one outstanding
    * - ``quota_grant_valid``, ``quota_grant_ok``
      - in
      - 1, 1
@@ -444,11 +509,11 @@ Lane (``fla_lane``), host ports on the south edge, the rest on the north edge.
    * - ``refund_valid``, ``refund_tenant``, ``refund_count``
      - out
      - 1, 6, 5
-     - extents charged and not granted, at most once a stripe
+     - extents charged and not granted, at most once a stripe, sent one cycle before the response of the stripe's last extent
    * - ``free_tenant_valid``, ``free_tenant_id``
      - out
      - 1, 6
-     - the tenant of each charged free, one a cycle
+     - the tenant of each charged free, the cycle after the free is written
    * - ``pop_valid``, ``pop_ready``, ``pop_pool``
      - out, in, out
      - 1, 1, 4
@@ -466,8 +531,26 @@ Lane (``fla_lane``), host ports on the south edge, the rest on the north edge.
      - 80
      - fullness order ``[63:0]`` (rank ``r`` names its pool in ``[4r+3:4r]``, rank 0 the fullest) and non-empty mask ``[79:64]``
 
-Stack (``fla_stack``), lane ports on the south edge, register ports on the
-west edge, AXI on the north edge.
+The lane's host ready signals are low from the cycle after the lane samples
+``rst_n`` low, and rise 2 cycles after ``rst_n`` goes high, since the lane
+registers ``rst_n`` once.
+
+A lane issues a pop only for a pool marked in the non-empty mask whose head
+cache holds 8 pointers or fewer, with no pop of that pool pending and fewer
+than two pops pending in all. The pool with the fewest pointers goes first. A
+pop stays pending until the fourth word of its chunk is written.
+
+A run of two chunks is decided when read-out starts, if both halves of the pool
+are full then, and the older half is returned first. With ``ret_ready`` high a
+lane returns one chunk every 6 cycles.
+
+The fullness order names every pool once. A rank that names a pool at or
+above ``POOLS`` is never picked.
+
+Stack (``fla_stack``), lane ports on the south edge, register and drain ports
+on the west edge, AXI on the north edge. ``clk``, ``rst_n``, ``scan_en`` and
+``scan_in`` are at the west end of the south pin row and ``scan_out`` at its
+east end.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +562,7 @@ west edge, AXI on the north edge.
    * - ``clk``, ``rst_n``, ``scan_en``
      - in
      - 1
-     - as for a lane
+     - as for a lane, with ``rst_n`` registered once at the port, so the stack enters and leaves reset one cycle after the top's core reset
    * - ``scan_in``, ``scan_out``
      - in, out
      - 10
@@ -487,19 +570,19 @@ west edge, AXI on the north edge.
    * - ``drain``, ``drain_done``
      - in, out
      - 1, 1
-     - core reset has begun; AXI is quiet (see Resets)
+     - core reset has begun, and AXI is quiet or the drain timed out (see Resets). ``lane_pop_ready`` and ``lane_ret_ready`` fall two cycles after ``drain`` rises.
    * - ``lane_pop_valid``, ``lane_pop_ready``, ``lane_pop_pool``, ``lane_pop_lane``
      - in, out, in, in
      - 1, 1, 4, 2
-     - a lane's pop; waits in the stack until its pool has a chunk
+     - a lane's pop, which waits in the stack until its pool has a chunk. A pop of a pool at or above ``POOLS`` is accepted and dropped.
    * - ``lane_fill_valid``, ``lane_fill_lane``, ``lane_fill_pool``, ``lane_fill_data``
      - out
      - 1, 2, 4, 256
-     - the chunk popped for a lane
+     - the chunk popped for a lane. Lane and pool hold their last value while valid is low.
    * - ``lane_ret_valid``, ``lane_ret_ready``, ``lane_ret_lane``, ``lane_ret_pool``, ``lane_ret_first``, ``lane_ret_last``, ``lane_ret_data``
      - in, out, in, in, in, in, in
      - 1, 1, 2, 4, 1, 1, 256
-     - a returned chunk; runs of different lanes may interleave
+     - a returned chunk. Runs of any length from different lanes may interleave, and a run's pool is the one on its first chunk. Returns for pools at or above ``POOLS`` are not supported.
    * - ``lane_order``
      - out
      - 80
@@ -507,15 +590,27 @@ west edge, AXI on the north edge.
    * - ``cfg_valid``, ``cfg_ready``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in, out, in, in, in
      - 1, 1, 1, 8, 32
-     - register access, stack addresses ``0x00`` to ``0x41`` (ring address minus ``0x0100``)
+     - register access, stack addresses ``0x00`` to ``0x41`` (ring address minus ``0x0100``). ``cfg_ready`` pulses one cycle after ``cfg_valid`` is seen, and the top holds ``cfg_valid`` until then.
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 1, 32
-     - read data, the cycle after the access is taken (also for a write)
+     - read data, the cycle after the transfer. A write returns the register's old value, and unknown addresses read 0.
    * - ``axi_*``
      - 
      - 
      - as at the top
+
+The stack serves a register access from its registered valid, address and
+data. Unknown stack addresses ignore writes. The non-empty mask and the sort
+key of a pool count its chunks on chip, in DRAM, on a refill in flight, and
+spilled but not yet acknowledged. Two ranks refresh their key each cycle, so a
+key can be up to 8 cycles old. Ties keep their order, and pools at ``POOLS``
+and above sort last.
+
+The push side serves failed spills first, then refills, then lane chunks. A
+run's first chunk is taken only when both bank groups have a free slot, unless
+it is also the run's last. ``lane_pop_ready`` is low while the pool of the
+pop at the input already has four lanes waiting.
 
 Where requests meet
 -------------------
@@ -537,6 +632,10 @@ Where requests meet
      - each sees the other in serving order
    * - a ring limit write against a charge
      - served in arbiter order; a charge never writes the limit, a ring write never writes in-use
+   * - a lane pop and a spill
+     - the lane pop goes first
+   * - one pool popped in two cycles in a row
+     - the second pop waits a cycle
    * - spill and refill of one pool
      - never outstanding together (see DRAM port)
    * - a spill with its region full

@@ -103,7 +103,9 @@ holds two pointers, the lower-numbered one in bits ``[31:0]``.
    * - link table
      - 512 x 9 flops
      - ``link[s]`` is the slot below ``s`` in its pool's stack. One write and
-       one read a cycle.
+       one read a cycle. Each entry has its own clock gate, and a write lands
+       one cycle after it is issued, so a link is never read within two
+       cycles of its write.
    * - free-slot bitmaps
      - 2 x 256 flops
      - A bit is set while its slot holds no chunk and is not reserved.
@@ -121,9 +123,10 @@ of up to four waiting lanes in arrival order, and the state of its spill and
 refills. The next slot is kept ahead so that a pop needs no link read to find
 the chunk it hands out.
 
-The flop counts below are first numbers, from a generic synthesis of the RTL
-as it first stood (yosys, before technology mapping). They set the floorplan
-and the scan chains until the flow's first synthesis replaces them.
+The lane and stack flop counts below are the scan flops of the current
+netlists, counted at scan stitch. The top's count is still a first number,
+from a generic synthesis of the RTL as it first stood (yosys, before
+technology mapping).
 
 .. list-table::
    :header-rows: 1
@@ -132,14 +135,15 @@ and the scan chains until the flow's first synthesis replaces them.
      - main registers
      - flops
    * - lane
-     - response queue 16 x 40, fill queue of two chunks, return register,
-       fill and order input registers, host input registers, pipeline and
+     - response queue 16 x 40, two fill entries, return register, order
+       input register, host input registers and skid entries, pipeline and
        stripe state, head cache and batch counters
-     - 2,200
+     - 2,212
    * - stack
-     - link table 4,608, slot bitmaps 512, pool table, spill buffer 4 x 256,
-       lane and AXI port registers with skid entries, sorter, run state
-     - 10,300
+     - link table 4,608, slot bitmaps 512, pool table, four spill entries
+       holding slot numbers, one 256-bit refill entry, lane and AXI port
+       registers, sorter keys, run state
+     - 9,061
    * - top
      - per-lane registers, stack-side output registers, credit counters,
        quota pipeline, ring node
@@ -164,15 +168,17 @@ cycle   first extent of a stripe
 2 to 5  The charge waits behind at most three other lanes' charges.
 3 to 6  SRAM data, forwarding, compare and add. Result registered.
 4 to 7  Grant in the top's output register for that lane.
-5 to 8  Grant in the lane's input register, then in its grant queue.
+5 to 8  Grant in the lane's input register, then in its held grant.
 8       Pick stage. Used-pool mask, pick and head-cache read address close
         in this cycle.
 9       Head-cache data. The pointer is selected into the response register.
 10      The response register drives ``resp_valid``.
 ======= ==================================================================
 
-The pick stage sits at a fixed cycle 8, and a grant that arrives early waits
-there in a queue of charge order. At most two stripes can lie between cycle 0
+The pick stage sits at a fixed cycle 8. A lane has at most one charge
+outstanding, so one held grant suffices. A grant that arrives early waits
+there, and a grant that is still missing when its stripe's first extent
+reaches the pick stage holds the stage until it arrives. At most two stripes can lie between cycle 0
 and the pick stage, because a stripe has at least eight extents. An extent on
 a hit therefore takes 10 cycles, which meets the first-response limit.
 Later extents of a stripe skip the charge, and refused or malformed extents
@@ -210,26 +216,28 @@ Quota pipeline
 --------------
 
 The quota unit starts one operation a cycle and takes three cycles for each.
+Cycle 2 is the cycle of the allocate pipeline in which the charge sits in the
+top's input register.
 
 ======= ==================================================================
 cycle   step
 ======= ==================================================================
-q       The arbiter picks an operation and presents its tenant to the read
-        port.
-q+1     SRAM data. Results still in flight for the same tenant are
-        forwarded, the younger first. Compare and add. Result registered.
-q+2     Result written through the mask. A charge's grant is in the top's
-        output register for its lane.
+2       The arbiter drives the SRAM read address and registers the
+        forwarding decision.
+3       SRAM data. Forward multiplexer, compare and add (the adder split at
+        bit 8). The result and grant registers load.
+4       Grant on the lane port. Result written to the SRAM through the mask.
 ======= ==================================================================
 
-Forwarding covers the operation one cycle ahead, held in the result register,
-and the one two cycles ahead, whose write falls in the same cycle as this read
-(the SRAM then returns the old word). A ring write forwards its limit half and
-the other operations their in-use half, so each operation sees all earlier
-ones.
+The next operation on the same tenant takes the result register. The one two
+behind takes a copy of the result register one cycle later, because its read
+falls in the cycle of the write and the SRAM returns the old word. The one
+three behind reads the SRAM. A ring write forwards its limit half and the
+other operations their in-use half, so each operation sees all earlier ones.
 
-Charges go first, in round robin among lanes. Ring accesses, refunds and
-credits use the cycles with no charge waiting, in that order. A ring access
+Charges go first, in round robin among lanes. Ring accesses, refunds (round
+robin among lanes) and credits (round robin among tenants, at most every
+other cycle) use the cycles with no charge waiting, in that order. A ring access
 comes at most once a frame, so serving it first costs little. A lane sends at
 most one refund in 8 cycles and charges leave at least four free cycles in
 every 8, so a refund is served before the lane's next one. Credits wait as a
@@ -247,10 +255,9 @@ to all ones and in-use to zero.
 Head-cache fill
 ---------------
 
-A lane asks for a chunk of pool ``p`` when ``p``'s head cache has room for
-eight pointers and no pop of ``p`` is outstanding. It keeps at most two pops
-outstanding and asks first for the pool with the fewest pointers. The timing
-below is the earliest, counted from the lane's pop register.
+The rules for issuing a pop are in *Dolerite-FLA interface*, section Ports
+between levels. The timing below is the earliest, counted from the lane's pop
+register.
 
 ========= ================================================================
 cycle     step
@@ -260,20 +267,22 @@ cycle     step
 2         Pop in the top's ``lane_pop_*`` register, after round robin among
           lanes.
 3         Pop in the stack's input register. It joins its pool's queue.
-4         Earliest stack pop (see Stack).
-5         Bank data.
-6         Chunk in the stack's ``lane_fill_*`` register.
-7         Chunk in the top's fill register for that lane.
-8         Chunk in the lane's fill input register, then in its fill queue.
-9 to 12   Head-cache words written, one a cycle.
-10 to 13  Pointers eligible, two a cycle.
+4         The stack's scheduler picks it (see Stack).
+5         Head read from its group's banks.
+6         Bank data into the stack's ``lane_fill_*`` register.
+7         ``lane_fill_valid`` high.
+8         Chunk in the top's fill register for that lane.
+9         Chunk in one of the lane's two fill entries.
+10 to 13  Head-cache words written, one a cycle. The pop stops pending
+          after the fourth.
+11 to 14  Pointers eligible, two a cycle.
 ========= ================================================================
 
 A pointer becomes eligible only after its word is written, so the head cache's
-read and write ports never meet on one word. The two-chunk fill queue holds
-all chunks that can be outstanding, so ``fill_*`` needs no ready. With two
-pops in flight and about nine cycles from pop to fill queue, a lane can receive
-16 pointers in nine cycles, well above the one a cycle it hands out.
+read and write ports never meet on one word. The two fill entries hold all
+chunks that can be outstanding, so ``fill_*`` needs no ready. With two pops in
+flight and about ten cycles from pop to fill entry, a lane can receive 16
+pointers in ten cycles, well above the one a cycle it hands out.
 
 Free and run return
 -------------------
@@ -282,14 +291,16 @@ Free and run return
 cycle   free
 ======= ==================================================================
 0       Free in the lane's input register. Pool and malformed check.
-1       Pointer written into its pool's current half. The tenant of a
-        charged, well-formed free is in the ``free_tenant`` register.
-2       Tenant in the top's input register. Its credit count advances.
+1       Pointer written into its pool's current half.
+2       The tenant of a charged, well-formed free is in the
+        ``free_tenant`` register.
+3       Tenant in the top's input register. Its credit count advances.
 ======= ==================================================================
 
 A half that holds eight pointers is full and waits for return, and the pool's
-next frees go to the other half. ``host_free_ready`` falls only in reset or
-while the free in the input register belongs to a pool with both halves full.
+next frees go to the other half. A free that finds both halves of its pool
+full moves to the free skid entry, and ``host_free_ready`` is low while that
+entry is occupied.
 
 ============ =============================================================
 cycle        return
@@ -300,15 +311,16 @@ r to r+3     Its four words are read, one a cycle. The half is free again
 r+1 to r+4   Data collected into the 256-bit return register.
 r+5          The return register drives ``ret_valid`` with ``ret_first`` and
              ``ret_last``.
-r+6          Chunk in the top's per-lane return register (with skid entry).
+r+6          Chunk in the top's one-deep return entry for that lane.
 r+7          Chunk in the top's ``lane_ret_*`` register, after round robin
              among lanes.
-r+8          Chunk in the stack's return input register.
-r+9          Earliest push (see Stack).
+r+8          Chunk in the stack's return register and written to its banks
+             (push cycle c1, see Stack).
 ============ =============================================================
 
 The lane returns all full halves of one pool as one run, so a run is one or
-two chunks. Runs of different lanes interleave at the stack, and each lane has
+two chunks. The length is decided when read-out starts, and the older half is
+read first. With ``ret_ready`` high a lane returns one chunk every 6 cycles. Runs of different lanes interleave at the stack, and each lane has
 at most one run in progress.
 
 Stack
@@ -323,33 +335,44 @@ serves its waiting lanes in arrival order, and pops that arrive in one cycle
 are ordered by lane number.
 
 ======= ==================================================================
-cycle   pop
+cycle   lane pop
 ======= ==================================================================
-s       The scheduler picks a pool with a waiting pop and a chunk on chip.
-        The head slot's group is read at its address. Head becomes next,
-        next becomes ``link[next]``, the on-chip count falls by one and the
-        slot is marked free.
-s+1     Bank data into the ``lane_fill_*`` register or a spill buffer entry.
-s+2     ``lane_fill_valid`` with the lane and pool.
+c1      Pop in the stack's input register, queued on its pool.
+c2      The scheduler picks a pool with a waiting pop and a chunk on chip
+        and registers the pick.
+c3      The head slot is read from its group's banks. Head takes next,
+        next takes ``link[next]``, the on-chip count falls by one and the
+        slot is freed.
+c4      Bank data into the ``lane_fill_*`` register.
+c5      ``lane_fill_valid`` with the lane and pool.
 ======= ==================================================================
 
+A pool popped in one cycle cannot be popped in the next. A spill is picked
+and read in the same way, but its slot stays taken and its data goes to the
+AXI write channel.
+
 The push side does one operation a cycle, and each chunk costs one
-operation. Returned chunks, refills and failed spills (both runs of one) all
-go through it.
+operation. Failed spills go first, then refills, then lane chunks. Refills
+and failed spills are runs of one, and a failed spill writes no bank because
+its chunk never left its slot.
 
 ======= ==================================================================
 cycle   push
 ======= ==================================================================
-p       Chunk in the stack's return input register, or refill data in the
-        AXI read input register.
-p+1     Chunk written at its slot across the four banks of a group, with its
-        final link. A chunk that is not last reserves the run's next slot.
-        The last chunk splices the run onto its pool.
-p+2     A spliced chunk can be popped.
+c1      Chunk in the return register (or the refill entry). Its group's
+        banks are written, at a fresh slot in the group that the pop side
+        leaves free or at the slot reserved earlier. A chunk that is not
+        last reserves the next slot in the other group and links to it.
+        The last chunk splices, updating head, next and count in this
+        cycle, and its run's tail links to the old next when a pop of the
+        same pool falls in this cycle.
+c2      The link write lands.
+c3      A pop can take the chunk.
 ======= ==================================================================
 
-A run's first chunk takes a free slot in the group that the pop side does not
-read that cycle. A later chunk goes into the slot reserved by the one before
+A run's first chunk is taken only when both groups have a free slot, unless it
+is also its run's last, because its successor must go in the other group. A
+later chunk goes into the slot reserved by the one before
 it. Its group is then fixed, and the pop scheduler picks a pool whose head lies
 in the other group, or waits a cycle. Each lane holds at most one reserved
 slot.
@@ -387,10 +410,13 @@ reachable again.
 Fullness order
 ~~~~~~~~~~~~~~
 
-A sorter keeps the pools ordered by chunks on chip plus chunks in DRAM, largest
-first, by odd-even transposition. Even and odd phases alternate with up to
-eight compare-exchanges a cycle, and the sorter runs all the time. The list and
-the non-empty mask (pools with a chunk on chip or in DRAM) are registered onto
+A sorter keeps the pools ordered by a key per rank, largest first, by odd-even
+transposition. Even and odd phases alternate with up to eight
+compare-exchanges a cycle, and the sorter runs all the time. The key counts a
+pool's chunks on chip, in DRAM, on a refill in flight, and spilled but not yet
+acknowledged. Two ranks refresh their key from the pool table each cycle, so a
+key is up to 8 cycles old. The list and the non-empty mask (pools with a
+nonzero key) are registered onto
 ``lane_order`` and reach each lane two cycles later through the top's per-lane
 order register. The order only steers picks, so a stale or partly sorted list
 costs balance and nothing else.
@@ -398,12 +424,13 @@ costs balance and nothing else.
 Spill and refill
 ~~~~~~~~~~~~~~~~
 
-The stack spills when fewer than 64 slots are free, from the pool with most
-chunks on chip. A spill is a pop whose chunk goes into one of four spill buffer
-entries and out as one AXI write. The stack refills a pool that has waiting
-pops and no chunk on chip, or fewer than 4 chunks on chip and chunks in DRAM.
-A refill is one AXI read whose data is pushed as a run of one. Addresses and
-region limits are in *Dolerite-FLA interface*, section DRAM port.
+A spill reads its chunk from the banks and sends it as one AXI write, while
+the chunk keeps its slot. One of four spill entries holds the slot number until
+the write response. On OKAY the slot is freed, and on an error the slot is
+spliced back onto its pool. A refill is one AXI read into the single 256-bit
+refill entry, whose data is pushed as a run of one. When the stack spills and
+refills, and the addresses and region limits, are given in *Dolerite-FLA
+interface*, section DRAM port.
 
 If no slot is free and no pool can spill, ``lane_ret_ready`` stays low until a
 pop frees a slot, and the lanes' free ports back up behind it.
@@ -435,11 +462,11 @@ written once, and each index that a write reaches unread.
        uncounted.
    * - Up to two refills of one pool may be outstanding.
      - Each lowers the count at issue, so they read different indices.
-   * - A spilled chunk stays in its spill buffer entry until the write
-       response. On SLVERR or DECERR it goes back on chip as a run of one and
-       error bit 0 is set.
-     - Its slot may already hold another chunk, so the buffer is the only
-       copy until the write is known good.
+   * - A spilled chunk stays in its bank slot until the write response. On
+       SLVERR or DECERR the slot is spliced back as a run of one and error
+       bit 0 is set.
+     - The slot is freed only once the write is known good, so no second
+       copy of the chunk is needed.
    * - Read data with an error response is dropped, the count stays lowered,
        error bit 1 is set and the lost-pointer count rises by 8.
      - The index holds nothing that can be trusted, and the count lets
@@ -464,7 +491,7 @@ clock          ``func``   ``shift``  sinks
 
 ``ring_clk`` is asynchronous to ``clk``. In ``shift`` mode ``scan_en`` is 1,
 and in ``func`` it is 0. Wide registers that load rarely (fill queue, return
-registers, response queue entries, spill buffer entries, the fill output
+registers, response queue entries, link table entries, the fill output
 register) are clocked through ``fla_clock_gate``, whose test enable is
 ``scan_en``, so gated registers shift.
 
@@ -475,8 +502,10 @@ Signals cross between the domains only here:
   for the power-on decision.
 * The ring node crosses each access with a four-phase request and acknowledge
   through ``fla_sync``. Its address and data registers are held stable while a
-  request is up and have no reset. Only the request, the acknowledge and the
-  two state machines reset.
+  request is up and have no reset. The core side copies them when it takes a
+  request. The request and acknowledge registers and the two state machines
+  reset, and the synchronizers that carry the request and acknowledge never
+  reset.
 * The core's ready level (not in reset, draining or walking) reaches the ring
   side through ``fla_sync``.
 
@@ -508,15 +537,16 @@ run          running               running                               served
 ============ ===================== ===================================== =========
 
 The stack raises ``drain_done`` once nothing is outstanding, or after 1,024
-cycles of drain. The top trusts ``drain_done`` only after ``drain`` has made
-the round trip through both port registers, so a stale level cannot end the
-drain. The stack reset lasts while ``rst_n`` is low, and the walk starts once it
+cycles of drain. The top trusts ``drain_done`` only after 3 cycles in the
+drain state, so a stale level cannot end the drain. The stack reset lasts while ``rst_n`` is low, and the walk starts once it
 is high.
 
-The host ports stop being ready within two ``clk`` edges of ``rst_n`` falling.
-Requests and frees taken before then are dropped with the responses in flight,
-and no port accepts a transfer while the logic behind it is in reset. Pools
-start empty and are filled by uncharged frees.
+The lanes and the stack each register their ``rst_n`` once more at the port,
+which sets the ready timing given in *Dolerite-FLA interface*, section Ports
+between levels. Requests and frees taken before the host ports fall are
+dropped with the responses in flight, and no port accepts a transfer while the
+logic behind it is in reset. Pools start empty and are filled by uncharged
+frees.
 
 Power-on and ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,40 +571,56 @@ come from ``fla_pkg``, and the top's scan ports map them as *Dolerite-FLA
 interface*, section Scan, gives.
 
 =========== ============ ====== =====================================
-level       domain       chains flops a chain (first number)
+level       domain       chains flops a chain
 =========== ============ ====== =====================================
 lane        ``clk``      4      about 550
-stack       ``clk``      10     about 1,030
-top         ``clk``      5      about 690
-top         ``ring_clk`` 1      about 80
+stack       ``clk``      10     about 910
+top         ``clk``      5      about 690 (first number)
+top         ``ring_clk`` 1      about 80 (first number)
 =========== ============ ====== =====================================
 
-The stack's count is over the 1,000-flop limit for ten chains.
-``STACK_SCAN_CHAINS`` must grow to 11 unless synthesis removes flops, which
-also widens ``scan_in`` and ``scan_out`` at the top by one bit.
+With the spill entries holding slot numbers the stack's chains fit under the
+1,000-flop limit.
 
 Floorplan
 ---------
 
-The sizes below are first numbers, to be redone from the synthesized cell area.
-We count 0.08 um\ :sup:`2` a logic cell and 0.37 um\ :sup:`2` a scan flop
-(``SDFHx1``). Utilization is standard cells and macros over the core at the
-floorplan. Macro areas come from the kit's LEF: 280.9 um\ :sup:`2` a
-``fakeregfile_128x64``, 702.2 a ``fakeram_256x64`` and 234.1 a
-``fakeregfile_64x64``.
+Each partition's floorplan step sizes its core from the synthesized cell area
+and the macro area at the starting utilization, keeps the first plan's shape
+(82:66 for the lane, 205:88 for the stack), and snaps heights to 2.16 um and
+widths to 0.432 um so that copies stay on track at the top. A 1.08 um margin
+surrounds each core. Macro areas come from the kit's LEF (280.9 um\ :sup:`2` a
+``fakeregfile_128x64``, 702.2 a ``fakeram_256x64``). The SRAM figures rest on
+the typical-only views, so these outlines are estimates until the macros have
+full views.
 
-====== ====== ====== ========== ========== ===== ======================
-block  flops  other  cell area  macro area util. core (um\ :sup:`2`)
-====== ====== ====== ========== ========== ===== ======================
-lane   2,200  17,800 2,238      562        54%   5,185 (80.3 x 64.6 um)
-stack  10,300 11,700 4,747      5,618      52%   19,933 (206.2 x 96.7 um)
-====== ====== ====== ========== ========== ===== ======================
+.. list-table::
+   :header-rows: 1
 
-The lane keeps the 82:66 shape of the first plan, and four lanes with three
-10 um channels fill 351 of the die's 370 um. The stack's west edge must clear
-the monitor's keep-out, which sits over the middle of lane 1, so the stack is
-206.2 um wide when flush with lane 3's east edge and its height follows from
-the area. Its 84 um bank blocks fit with 12 um to spare.
+   * - block
+     - cells (um\ :sup:`2`)
+     - macros (um\ :sup:`2`)
+     - util.
+     - core (um)
+     - die (um)
+   * - lane
+     - 1,321
+     - 562
+     - 54%
+     - 64.37 x 54.00
+     - 66.53 x 56.16
+   * - stack
+     - 6,525
+     - 5,618
+     - 52%
+     - 235.87 x 99.36
+     - 238.03 x 101.52
+
+The stack's height is held at two banks with their halos at least (88.3 um),
+which its 99.36 um clears by 11 um. Four lanes with three 10.8 um channels
+take 298.5 um along the south. The stack sits 4.3 um east of the monitor's
+keep-out and overhangs lane 3's east edge by 67 um, which sets the die's
+width.
 
 * Lane. The head cache sits at the west edge, mirrored so that its pins face
   east. The free batch buffer sits at the east edge with its pins facing west,
@@ -582,42 +628,45 @@ the area. Its 84 um bank blocks fit with 12 um to spare.
   other ports on the north edge.
 * Stack. Group 0 forms a 2 x 2 block at the west end and group 1 one at the
   east end, each pair of banks facing a shared pin channel. The pool and link
-  tables lie in the middle. AXI pins are on the north edge, lane pins on the
-  south edge, and register, drain, clock, reset and scan pins on the west edge.
+  tables lie in the middle. AXI pins are on the north edge and lane pins on
+  the south edge, with clock, reset, scan enable and scan inputs at the west
+  end of the south row and the scan outputs at its east end. Register and
+  drain pins are on the west edge.
 * SRAM pins are on M4 at the macro's west edge. A macro rotated by 90 degrees
   would put them off track, so macros are only mirrored.
 
 Top
 ~~~
 
-================== ===================================== ==================
-object             lower left (um)                       size (um)
-================== ===================================== ==================
-die and core       (0, 0)                                370 x 185
-lanes 0 to 3       x = 9.4, 99.7, 190.0, 280.3, y = 6    80.3 x 64.6
-stack              (154.4, 82.6)                         206.2 x 96.7
-monitor keep-out   (127.4, 72.6)                         25 x 25
-================== ===================================== ==================
+================== ====================================== ================
+object             lower left (um)                        size (um)
+================== ====================================== ================
+die                (0, 0)                                 374.1 x 179.3
+lanes 0 to 3       x = 4.3, 81.6, 159.0, 236.3, y = 4.6   66.5 x 56.2
+stack              (131.8, 72.4)                          238.0 x 101.5
+monitor keep-out   (102.4, 60.8)                          25 x 25
+================== ====================================== ================
 
-The lanes sit along the south in lane order, 10 um apart. The stack sits north
-of lanes 1 to 3 across a 12 um channel, flush with lane 3's east edge. The
-top's own region lies west of the monitor and the stack, north of lane 0 and
-the west part of lane 1. It holds the ring node and the reset synchronizers at
-the west edge, the quota SRAM, the credit counters and the arbiter's control.
+The lanes sit along the south in lane order, 10.8 um apart. The stack sits
+north of the lanes across an 11.6 um channel (the smallest on the 0.192 um
+track grid that clears 11.5 um). The monitor's keep-out sits on the middle of
+lane 1's north edge and reaches up through the channel. The top's own region
+lies west of the monitor and the stack, north of lane 0 and the west part of
+lane 1. It holds the ring node and the reset synchronizers at the west edge,
+the quota SRAM, the credit counters and the arbiter's control.
 
 The per-lane fill, order and return registers and the return multiplexer sit
-along the 12 um channel, next to each lane's north pins and the stack's south
+along the 11.6 um channel, next to each lane's north pins and the stack's south
 pins. Lane 0's set sits in the top's region just north of lane 0. A lane's set
-needs about 400 um\ :sup:`2` with buffers, which at 50% takes 80 x 10 um, so
-12 um leaves room for the clock trunk. The wide east-west buses (fill 263,
-return 266 and order 80 bits) outnumber the horizontal tracks of the channel on
-M4 and M6 (about 440), so they run on M6 over the north part of the lanes,
-whose own routing stops at M5.
+needs about 400 um\ :sup:`2` with buffers, which at 50% is about the
+770 um\ :sup:`2` of channel above a lane. The wide east-west buses (fill 263, return
+266 and order 80 bits) outnumber the horizontal tracks of the channel on M4 and
+M6, so they run on M6 over the north part of the lanes, whose own routing stops
+at M5.
 
-The monitor's keep-out sits 2 um above the middle of lane 1 and 2 um west of
-the stack's south-west corner, blocked for placement and for routing on M1 to
-M7. The lane keeps its north pins out of the middle 31 um of its edge, 3 um
-more than the keep-out on each side. The four lanes share one abstract, so all
+The monitor's keep-out is blocked for placement and for routing on M1 to M7.
+The lane keeps its north pins out of the middle 31 um of its edge, 3 um more
+than the keep-out on each side. The four lanes share one abstract, so all
 four leave that span empty. The clock enters on the west edge, and its trunk
 runs east along the channel and passes south of the monitor on M6 over lane 1.
 
@@ -639,9 +688,10 @@ Counts come from the port tables of *Dolerite-FLA interface*.
        pop 6, grant 2, clock, reset and scan 11
      - 
    * - stack (1,368)
-     - 617: return 266, fill 263, order 80, pop 8
+     - 640: return 266, fill 263, order 80, pop 8, scan 20, clock, reset and
+       scan enable 3
      - 650: W 291, R 261, AW 47, AR 47, B 4
-     - 101: registers 76, scan 20, drain 2, clock, reset and scan enable 3
+     - 78: registers 76, drain 2
    * - top (1,287)
      - 536: 134 a lane, in lane order west to east
      - 650: AXI, above the stack
@@ -649,7 +699,7 @@ Counts come from the port tables of *Dolerite-FLA interface*.
 
 North and south pins use the vertical layers and west pins the horizontal ones.
 The lane's 655 north pins need about 31 um at 0.096 um on each of M3 and M5,
-and the lane has 45 um outside the monitor's span.
+and the lane has 35.5 um outside the monitor's span.
 
 Routing layers are M1 to M5 in a lane, M1 to M6 in the stack and M1 to M7 at
 the top. M8 and M9 carry power over everything, the monitor included.
