@@ -5,9 +5,11 @@ The table lists the findings of the plan's two reviews, each with the failing
 case worked through the plan. Rows R1 to R14 come from the first review and S1
 to S6 from the second. *Dolerite-FLA specification* holds each fix.
 
-The last column names the testbench run (``+test=NAME``) or flow run that will
-show each fix holds. None of these runs has been made yet, so every serious row
-stays open until its run passes.
+The last column names the testbench run (``+test=NAME``) or flow run that
+shows each fix holds. Every bench run has been made on the RTL. The runs
+``dram``, ``core_reset`` and ``ring_reset`` still fail, so R5, R6, R9 and S6
+stay open until they pass, and the physical rows stay open until their flow
+runs are made at every level.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +103,7 @@ stays open until its run passes.
        about 2,000 um\ :sup:`2` of logic between them.
      - serious
      - Stack within a 12 um channel of the lanes, top's region west of it,
-       monitor beside the stack's south-west corner, die about 370 x 185 um.
+       monitor beside the stack's south-west corner, die 374.1 x 179.3 um (r04).
      - floorplan check, first top placement
    * - R11
      - The stack's SRAMs draw 48 mW over 0.018 mm\ :sup:`2`. At a 50 um bump
@@ -122,7 +124,7 @@ stays open until its run passes.
    * - R13
      - The stack's named flops alone fill 200 x 88 um to 53%.
      - minor
-     - Outline from cells and macros over the core, now about 206 x 97 um.
+     - Outline from cells and macros over the core, now 238.0 x 101.5 um (r03).
      - floorplan check (utilization at the first floorplan)
    * - R14
      - A pop and a splice on one pool in one cycle, with the run's tail linked

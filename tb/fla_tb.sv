@@ -789,10 +789,13 @@ module fla_tb;
   endtask
 
   // CORE RESET
-  task automatic traffic(int stripes, int tenant_low, int tenant_high);
+  task automatic traffic(int stripes, int tenant_low, int tenant_high, logic [15:0] excluded);
+    int permitted;
+    permitted = POOLS - $countones(excluded);
     for (int k = 0; k < stripes; k++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        board.push_stripe(lane, board.random.range(tenant_low, tenant_high), board.random.range(8, 16), '0, 0);
+        board.push_stripe(lane, board.random.range(tenant_low, tenant_high), board.random.range(8, permitted),
+                          excluded, 0);
       end
     end
   endtask
@@ -819,6 +822,16 @@ module fla_tb;
     board.granted_tenant.delete();
   endtask
 
+  function automatic bit spilling();
+    for (int pool = 0; pool < POOLS; pool++) if (board.model.write_out[pool]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit refilling();
+    for (int pool = 0; pool < POOLS; pool++) if (board.model.reads_out[pool] > 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic core_reset_case(bit power_on);
     int status;
     logic [31:0] data;
@@ -827,6 +840,8 @@ module fla_tb;
     int reset_at;
     int deadline;
     int counts[POOLS];
+    logic [31:0] pointer;
+    int tenant;
     fla_ring_access access;
 
     // traffic with spills and refills in flight
@@ -834,9 +849,6 @@ module fla_tb;
     board.read_latency_max = 150;
     board.write_latency_min = 100;
     board.write_latency_max = 300;
-    traffic(30, 40, 43);
-    for (int pool = 0; pool < POOLS; pool++) counts[pool] = 100;
-    fill(counts, 0);
     access = new();
     access.write = 1'b1;
     access.node = int'(RING_NODE);
@@ -846,11 +858,23 @@ module fla_tb;
     fork
       feed_frees(board.cycle + 400);
     join_none
-    cycles(100);
-    deadline = board.cycle + 4000;
-    while (!(board.model.write_out[9] || board.model.write_out[10]) ||
-           board.model.reads_out[9] + board.model.reads_out[10] == 0) begin
+    // pools 9 and 10 are drawn down while pools 14 and 15 keep the stack near full
+    deadline = board.cycle + 6000;
+    while (!spilling() || !refilling()) begin
       if (board.cycle > deadline) board.fail("no spill and refill in flight together to reset against");
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (board.alloc_queue[lane].size() < 16) board.push_stripe(lane, 40 + lane, 8, 16'hc03f, 0);
+      end
+      if (board.cycle % 16 == 0) begin
+        for (int k = 0; k < 8; k++) board.push_free(board.cycle / 16 % LANES, board.fresh_pointer(14 + k % 2), 0, 1'b1, 0);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (board.granted_order.size() > 0 && board.free_queue[lane].size() < 4) begin
+          pointer = board.granted_order.pop_front();
+          tenant = board.granted_tenant.pop_front();
+          if (pool_of(pointer) != 9 && pool_of(pointer) != 10) board.push_free(lane, pointer, tenant, 1'b0, 0);
+        end
+      end
       @(posedge clk);
     end
     board.ring_queue.push_back(access);
@@ -900,39 +924,55 @@ module fla_tb;
     wait_idle(2000);
   endtask
 
-  // Only pools 9 and 10 have regions, so that the stack spills them alone and refills them as soon
-  // as their chips run low.
+  // Pools 9 and 10 are filled first, so that they are the ones spilled.
   task automatic core_reset_fill();
     int counts[POOLS];
-    set_region(9, 32'h4000_0000, 256);
-    set_region(10, 32'h4010_0000, 256);
-    for (int pool = 0; pool < POOLS; pool++) counts[pool] = (pool == 9 || pool == 10) ? 160 : 300;
+    set_regions(256);
+    for (int pool = 0; pool < POOLS; pool++) counts[pool] = (pool == 9 || pool == 10) ? 400 : 0;
+    fill(counts, 0);
+    wait_idle(5000);
+    for (int pool = 0; pool < POOLS; pool++) counts[pool] = (pool == 9 || pool == 10) ? 0 : 300;
     fill(counts, 0);
     wait_idle(5000);
   endtask
 
   task automatic test_core_reset();
     core_reset_fill();
+    $display("TIME %0d after core_reset_fill();", board.cycle);
     core_reset_case(1'b0);
+    $display("TIME %0d after core_reset_case(1'b0);", board.cycle);
 
     // normal traffic after the reset
     refree_held();
+    $display("TIME %0d after refree_held();", board.cycle);
     core_reset_fill();
-    traffic(20, 40, 43);
+    $display("TIME %0d after core_reset_fill();", board.cycle);
+    traffic(20, 40, 43, '0);
+    $display("TIME %0d after traffic(20, 40, 43, '0);", board.cycle);
     fork
       feed_frees(board.cycle + 400);
+    $display("TIME %0d after feed_frees(board.cycle + 400);", board.cycle);
     join
     settle();
+    $display("TIME %0d after settle();", board.cycle);
     account();
+    $display("TIME %0d after account();", board.cycle);
 
     // both resets together: the stack resets at once, with no drain
     core_reset_case(1'b1);
+    $display("TIME %0d after core_reset_case(1'b1);", board.cycle);
     refree_held();
+    $display("TIME %0d after refree_held();", board.cycle);
     core_reset_fill();
-    traffic(10, 40, 43);
+    $display("TIME %0d after core_reset_fill();", board.cycle);
+    traffic(10, 40, 43, '0);
+    $display("TIME %0d after traffic(10, 40, 43, '0);", board.cycle);
     settle();
+    $display("TIME %0d after settle();", board.cycle);
     drain(44);
+    $display("TIME %0d after drain(44);", board.cycle);
     account();
+    $display("TIME %0d after account();", board.cycle);
   endtask
 
   // RING RESET
@@ -952,7 +992,7 @@ module fla_tb;
     background = 1'b0;
     fork
       begin
-        traffic(40, 0, 3);
+        traffic(40, 0, 3, '0);
         feed_frees(board.cycle + 1500);
         background = 1'b1;
       end
