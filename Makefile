@@ -114,19 +114,6 @@ $(foreach stage,$(PLACE_STAGES),$(stage)-$(1): build/$(1)/$(stage).odb
 place-$(1): build/$(1)/floorplan.png build/$(1)/place.png
 endef
 
-# Views of a partition, one corner a session: with several corners loaded, the
-# fast view gets the slow clock-to-output and hides hold misses at the top.
-define VIEW_RULES
-build/$(1)/abstract.sha: build/$(1)/place.odb FORCE
-	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/abstract.tcl
-
-$(call VIEWS,$(1)) &: build/$(1)/abstract.sha
-	$$(call RUN,$(1)) CORNERS=slow $$(OPENROAD) flow/abstract.tcl 2>&1 | tee build/$(1)/abstract_slow.log
-	$$(call RUN,$(1)) CORNERS=fast $$(OPENROAD) flow/abstract.tcl 2>&1 | tee build/$(1)/abstract_fast.log
-
-.PHONY: abstract-$(1)
-abstract-$(1): $(call VIEWS,$(1))
-endef
-
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
-$(foreach level,$(PARTITIONS),$(eval $(call VIEW_RULES,$(level))))
+include flow/checks.mk
+include flow/backend.mk

@@ -5,6 +5,68 @@ set block [ord::get_db_block]
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set root_buffer BUFx12_ASAP7_75t_L
 
+# SCAN ENABLE TREE
+# Case analysis holds scan_en in both modes, so repair leaves it alone, and it
+# reached every flop from its port buffer (2,234 pins on the lane), which slowed
+# the detailed router badly. Its loads get buffers here in local groups of at
+# most 24, in two levels. A general fanout limit for repair_design did that too,
+# but also chained buffers on the pick logic and cost 40 ps of setup.
+proc group_loads {net_name size} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $size} {
+    return 0
+  }
+  set die [$block getDieArea]
+  set groups [expr {([llength $loads] + $size - 1) / $size}]
+  set bands [expr {max(1, int(sqrt($groups)))}]
+  set band_height [expr {[$die dy] / $bands + 1}]
+  set ordered {}
+  foreach load [lsort -integer -index 1 $loads] {
+    lassign $load x y
+    set band [expr {[$die dy] > 0 ? ($y - [$die yMin]) / $band_height : 0}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend ordered [list $band $key {*}$load]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+  set count 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set chunk [lrange $ordered $first [expr {$first + $size - 1}]]
+    set pins [lmap load $chunk { sta_pin [lindex $load 4] }]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $chunk { lindex $load 2 }]] / [llength $chunk]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $chunk { lindex $load 3 }]] / [llength $chunk]}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name scan_enable_buffer -net_name scan_enable
+    incr count
+  }
+  return $count
+}
+
+proc sta_pin {iterm} {
+  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+set scan_net [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_net getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+set first_level [group_loads [$scan_net getName] 24]
+estimate_parasitics -placement
+set second_level [group_loads [$scan_net getName] 16]
+puts "Scan enable buffers: $first_level and $second_level"
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS OFF
 # The tree builder puts SRAMs on a macro tree of their own, which clocks them
 # well before the flops around them. Their clock pins are taken off the net
@@ -26,14 +88,44 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
-proc sta_pin {iterm} {
-  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# CLOCK ROOTS
+# Only gates with more than 16 registers get a tree of their own. The stack's
+# link table has 512 gates of 9 registers each, and the two buffer levels that
+# the builder put under each made every gated branch 60 ps longer, which it then
+# matched with delay buffers on the whole register tree. A gate left without a
+# tree drives its registers itself, and ICGx1 took 117 ps at SS to do that, so
+# those gates become ICGx3 (50 ps).
+set clock_roots [list [[[$block findBTerm clk] getNet] getName]]
+set small_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {[llength [$gated getITerms]] > 17} {
+      lappend clock_roots [$gated getName]
+    } else {
+      replace_cell [get_cells [$inst getName]] ICGx3_ASAP7_75t_L
+      incr small_gates
+    }
+  }
 }
+puts "Clock roots: [llength $clock_roots], gates without a tree: $small_gates"
 
 # CLOCK TREE
-# Clock wires are estimated on M5, set by prepare_design.
+# Clock wires are estimated on M5, set by prepare_design. The builder splits
+# the root names at spaces and looks them up as they stand, so the list goes in
+# as a plain string, escaped brackets and all.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -clk_nets [join $clock_roots " "]
+
+# CLOCK PORT BUFFER
+# Without it the port's driving cell sees the whole wire to the root, which
+# took 65 ps at SS on the stack. The largest buffer drives that wire.
+set port_net [[[$block findBTerm clk] getNet] getName]
+set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $port_net -location [list $port_x $port_y] \
+  -buffer_name clk_port_buffer -net_name clk_port
 
 # SRAM CLOCK PINS ON
 # Each pin goes to the leaf of the ungated register tree whose buffer is
@@ -122,7 +214,8 @@ estimate_parasitics -placement
 # branch, and each SRAM buffer, is moved against the timer: a late one is moved
 # up the tree to the ancestor net whose arrival best matches, an early one gets
 # a buffer ahead of its clock pin. The reference is the mean of the ungated
-# registers.
+# registers. Gates without a tree of their own are only padded, since moving
+# hundreds of them up loaded the upper nets until their slew doubled.
 proc clock_source {iterm} {
   set net [$iterm getNet]
   while {$net != "NULL"} {
@@ -165,54 +258,75 @@ proc pin_arrival {iterm} {
 
 # A pad buffer adds about 22 ps, so a branch within 12 ps is left alone.
 set gate_tolerance 12
+
 for {set round 0} {$round < 4} {incr round} {
   set branches [branch_latencies]
   set reference [mean [dict get $branches ungated]]
   set moves 0
+  set late {}
+  set early {}
   dict for {name values} $branches {
     if {$name == "ungated"} {
       continue
     }
     set offset [expr {[mean $values] - $reference}]
-    if {abs($offset) <= $gate_tolerance} {
+    set small [expr {[llength $values] > 1 && [llength $values] < 17}]
+    if {abs($offset) <= $gate_tolerance || ($small && $offset > 0)} {
       continue
     }
+    puts [format "Branch %s: %+.1f ps off its target, ungated mean %.1f ps" $name $offset $reference]
     set gate [$block findInst $name]
     set clock_pin [$gate findITerm CLK]
     if {$clock_pin == "NULL"} {
       set clock_pin [$gate findITerm A]
     }
-    set arrival [pin_arrival $clock_pin]
-    if {$offset > 0} {
-      set best ""
-      set best_error [expr {abs($offset)}]
-      # An overshoot is taken too, since the next round pads early gates.
-      set net [$clock_pin getNet]
-      while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver == "NULL"} {
-          break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        set upstream [$net getFirstOutput]
-        set earlier [expr {$upstream == "NULL" ? $arrival : $arrival - [pin_arrival $upstream]}]
-        set error [expr {abs($offset - $earlier)}]
-        if {$error < $best_error - 2 || ($best == "" && $offset - $earlier > -3 * $gate_tolerance)} {
-          set best $net
-          set best_error $error
-        }
-      }
-      if {$best != ""} {
-        $clock_pin disconnect
-        $clock_pin connect $best
-        incr moves
-      }
-    } else {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [sta_pin $clock_pin]] \
-        -buffer_name clk_gate_pad -net_name clk_gate_pad
-      incr moves
+    if {$offset < 0} {
+      lappend early $clock_pin
+      continue
     }
-    puts [format "Gate %s: %+.1f ps against the ungated mean %.1f ps" $name $offset $reference]
+    set arrival [pin_arrival $clock_pin]
+    # An overshoot is taken too, since the next round pads early gates.
+    set best ""
+    set best_error [expr {abs($offset)}]
+    set net [$clock_pin getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver == "NULL"} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set upstream [$net getFirstOutput]
+      set earlier [expr {$upstream == "NULL" ? $arrival : $arrival - [pin_arrival $upstream]}]
+      set error [expr {abs($offset - $earlier)}]
+      if {$error < $best_error - 2 || ($best == "" && $offset - $earlier > -3 * $gate_tolerance)} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best != ""} {
+      lappend late [list $clock_pin $best]
+    }
+  }
+
+  # The timer sees odb edits only once the parasitics are estimated again, and
+  # a buffer inserted in between leaves them inconsistent (EST-0104).
+  # A net takes at most three moved gates, so that its slew holds.
+  set taken [dict create]
+  foreach move $late {
+    lassign $move clock_pin net
+    if {[dict exists $taken $net] && [dict get $taken $net] >= 3} {
+      continue
+    }
+    dict incr taken $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr moves
+  }
+  estimate_parasitics -placement
+  foreach clock_pin $early {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [sta_pin $clock_pin]] \
+      -buffer_name clk_gate_pad -net_name clk_gate_pad
+    incr moves
   }
   if {$moves == 0} {
     break
@@ -248,10 +362,6 @@ proc report_latency {} {
 report_latency
 lassign [dict get $clock_latency_budget inside SS] low high
 set target [expr {($low + $high) / 2.0}]
-set port_net [[[$block findBTerm clk] getNet] getName]
-set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 for {set pads 0} {[mean [dict get [sink_latencies] slow]] < $target - 10 && $pads < 8} {incr pads} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port_net -location [list $port_x $port_y] \
     -buffer_name clk_root_pad -net_name clk_root_pad
@@ -261,6 +371,48 @@ for {set pads 0} {[mean [dict get [sink_latencies] slow]] < $target - 10 && $pad
 puts "Root padding: $pads buffers"
 report_latency
 
+# INPUT DELAY CELLS
+# Inputs are held only to the mean clock arrival, so every input flop on a late
+# branch misses hold at FF by up to 25 ps. Where setup allows, the port's own
+# buffer becomes an HB delay cell, which adds 5 to 19 ps at FF in place of one
+# or two hold buffers in the crowded corners behind the pins.
+set hold_margin 8
+set delay_cells {HB2xp67_ASAP7_75t_L 5 HB3xp67_ASAP7_75t_L 11 HB4xp67_ASAP7_75t_L 19}
+estimate_parasitics -placement
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] != "INPUT" || [$bterm getName] == "clk"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [sta_pin [$inst findITerm Y]]
+    set hold [get_property $output slack_min]
+    set setup [get_property $output slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} {
+      continue
+    }
+    set deficit [expr {$hold_margin - $hold}]
+    set choice ""
+    dict for {cell added} $delay_cells {
+      if {$choice == "" || $added <= $deficit} {
+        if {$setup - 2.5 * $added > 100} {
+          set choice $cell
+        }
+      }
+    }
+    if {$deficit > 0 && $choice != ""} {
+      replace_cell [get_cells [$inst getName]] $choice
+      incr swapped
+    }
+  }
+}
+puts "Input buffers made delay cells: $swapped"
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Hold is repaired with a margin because flat timing of the assembled top reads
 # block hold 4 to 6 ps worse than the block alone. Inputs are held only to the
@@ -269,7 +421,6 @@ report_latency
 # fractional drives, are freed for that, since BUFx2 alone took over 2,200
 # buffers.
 set setup_margin 10
-set hold_margin 8
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

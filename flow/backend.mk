@@ -1,0 +1,64 @@
+ROUTE_STAGES = cts grt route eco
+
+# KIT VIEWS FOR THE STREAM
+VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_TECH = $(KIT_DIR)/KLayout/asap7.lyt
+CELL_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Rules of one partition from placement to views: $(1) is the level, $(2) the
+# stage before.
+define ROUTE_STAGE_RULES
+build/$(1)/$(3).sha: build/$(1)/$(2).odb FORCE
+	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/$(4).tcl
+
+build/$(1)/$(3).odb: build/$(1)/$(3).sha
+	$$(call RUN,$(1)) $$(OPENROAD) flow/$(4).tcl 2>&1 | tee build/$(1)/$(3).log
+endef
+
+define BACKEND_RULES
+
+# CLOCK TREE, ROUTING AND ECO
+$(call ROUTE_STAGE_RULES,$(1),place,cts,cts)
+$(call ROUTE_STAGE_RULES,$(1),cts,grt,global_route)
+$(call ROUTE_STAGE_RULES,$(1),grt,route,detail_route)
+$(call ROUTE_STAGE_RULES,$(1),route,eco,eco)
+
+# FILL AND FINAL FILES
+build/$(1)/final.sha: build/$(1)/eco.odb FORCE
+	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/final.tcl
+
+build/$(1)/final.odb build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef &: build/$(1)/final.sha
+	$$(call RUN,$(1)) $$(OPENROAD) flow/final.tcl 2>&1 | tee build/$(1)/final.log
+
+# GDS
+build/$(1)/gds.sha: build/$(1)/final.def FORCE
+	@$$(STAMP) $$@ $$< flow/gds.py $$(CELL_GDS) $$(LEFS_$(1))
+
+build/$(1)/final.gds: build/$(1)/gds.sha
+	klayout -zz -r flow/gds.py -rd tech=$$(KIT_TECH) -rd design=$(1) \
+	  -rd def_file=build/$(1)/final.def -rd out_file=$$@ -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
+	  -rd lefs='$$(abspath $$(CELL_LEFS) $$(LEFS_$(1)))' -rd gds_files='$$(CELL_GDS)' 2>&1 | tee build/$(1)/gds.log
+
+# VIEWS
+# Written from the final database with its own parasitics, one corner a
+# session, from the SDC without port drivers. These replace the views that the
+# placement stage wrote.
+build/$(1)/views.sha: build/$(1)/final.odb build/$(1)/final.spef FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/views.tcl
+
+$(call VIEWS,$(1)) &: build/$(1)/views.sha
+	$$(call RUN,$(1)) CORNERS=slow $$(OPENROAD) flow/views.tcl 2>&1 | tee build/$(1)/views_slow.log
+	$$(call RUN,$(1)) CORNERS=fast $$(OPENROAD) flow/views.tcl 2>&1 | tee build/$(1)/views_fast.log
+
+.PHONY: $(foreach stage,$(ROUTE_STAGES) final gds views,$(stage)-$(1)) route-picture-$(1)
+$(foreach stage,$(ROUTE_STAGES),$(stage)-$(1): build/$(1)/$(stage).odb
+)
+final-$(1): build/$(1)/final.odb
+gds-$(1): build/$(1)/final.gds
+views-$(1): $(call VIEWS,$(1))
+route-picture-$(1): build/$(1)/final.png
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call BACKEND_RULES,$(level))))

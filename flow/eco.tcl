@@ -1,0 +1,88 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_stage route
+
+# EXTRACTED PARASITICS
+# ASAP7 has one extraction rule set, read for both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco.spef
+}
+
+proc worst_slacks {} {
+  list [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+}
+
+# Hold keeps a smaller margin than before routing, since the slack now rests on
+# extracted wires.
+set setup_margin 0
+set hold_margin 4
+lassign [worst_slacks] setup_before hold_before
+puts [format "Before ECO: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_before $hold_before]
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
+  puts "No ECO needed"
+  save_db eco
+  exit
+}
+
+# REPAIR
+# Cells are remembered by place, so that the nets of every new, resized or
+# moved cell lose their wires and are routed again.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+if {$setup_before < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set_dont_use [get_lib_cells {HB*}]
+detailed_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO nets to route again: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $out/eco.congestion.rpt
+
+detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  fail "nets are left unrouted after the ECO"
+}
+global_connect
+check_placement -verbose
+
+save_db eco
+
+# CHECK
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco.spef
+}
+lassign [worst_slacks] setup_after hold_after
+puts [format "After ECO: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_after $hold_after]
