@@ -1,0 +1,101 @@
+Runs
+====
+
+One row a run that decided something. Timing is the ``func`` mode at SS with
+5% OCV and 30 ps of setup uncertainty, hold at FF. Figures that pass through
+the SRAMs rest on their typical-only views and are estimates. Each run has its
+record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - r01
+     - all
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,321 lane, 6,525 stack, 1,987 top
+   * - r02
+     - ``fla_lane``
+     - placement
+     - +34.5
+     - 0
+     - -5.3
+     - 
+     - 
+     - 1,512
+   * - r03
+     - ``fla_stack``
+     - placement (first RTL)
+     - -182.2
+     - -5,463
+     - -0.6
+     - 
+     - 
+     - 7,545
+   * - r03
+     - ``fla_stack``
+     - placement (registered ``cfg_valid``)
+     - -34.1
+     - -8,352
+     - -0.6
+     - 
+     - 
+     - 7,551
+   * - r03
+     - ``fla_stack``
+     - placement (registered ``rst_n``)
+     - -28.0
+     - -3,131
+     - -0.4
+     - 
+     - 
+     - 7,492
+   * - r04
+     - ``fla_top``
+     - placement (partitions as placed views)
+     - +178.2
+     - 0
+     - -5.5
+     - 
+     - 
+     - 2,415
+   * - r05
+     - ``fla_lane``
+     - clock tree
+     - +19.7
+     - 0
+     - +6.0
+     - 
+     - 
+     - 1,714
+   * - r05
+     - ``fla_lane``
+     - global route
+     - +10.6
+     - 0
+     - +4.9
+     - 0
+     - 
+     - 1,714
+   * - r05
+     - ``fla_stack``
+     - clock tree
+     - -44.9
+     - -8,468
+     - -3.6
+     - 
+     - 
+     - 8,155
