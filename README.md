@@ -17,7 +17,7 @@ quota SRAM in the top's own region to the west.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` and the runs named in `runs/index.rst`. The
+Figures come from the runs named in `runs/index.rst`, made on the RTL of commit 762d4fe (unchanged since) and the bench of commit 54d1b7c. The
 SRAMs have typical-only Liberty views (derated 10% in the constraints), so
 every timing and power figure that passes through them is an estimate. Timing
 is after placement with estimated parasitics, not sign-off timing.
