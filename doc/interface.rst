@@ -603,8 +603,8 @@ east end.
 The stack serves a register access from its registered valid, address and
 data. Unknown stack addresses ignore writes. The non-empty mask and the sort
 key of a pool count its chunks on chip, in DRAM, on a refill in flight, and
-spilled but not yet acknowledged. Two ranks refresh their key each cycle, so a
-key can be up to 8 cycles old. Ties keep their order, and pools at ``POOLS``
+spilled but not yet acknowledged. Two pools refresh their key each cycle, so a
+key can be up to 9 cycles old. Ties keep their order, and pools at ``POOLS``
 and above sort last.
 
 The push side serves failed spills first, then refills, then lane chunks. A

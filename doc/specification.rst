@@ -414,8 +414,9 @@ A sorter keeps the pools ordered by a key per rank, largest first, by odd-even
 transposition. Even and odd phases alternate with up to eight
 compare-exchanges a cycle, and the sorter runs all the time. The key counts a
 pool's chunks on chip, in DRAM, on a refill in flight, and spilled but not yet
-acknowledged. Two ranks refresh their key from the pool table each cycle, so a
-key is up to 8 cycles old. The list and the non-empty mask (pools with a
+acknowledged. Two pools a cycle have their count added up and registered, and
+the rank holding each takes the new key a cycle later, so a key is up to 9
+cycles old. The list and the non-empty mask (pools with a
 nonzero key) are registered onto
 ``lane_order`` and reach each lane two cycles later through the top's per-lane
 order register. The order only steers picks, so a stale or partly sorted list

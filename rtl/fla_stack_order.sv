@@ -16,7 +16,9 @@ module fla_stack_order (
   logic [15:0][3:0]  rank_pool;
   logic [15:0][17:0] rank_key;           // {real pool, chunks held}
   logic [15:0][17:0] fresh_key;
-  logic [17:0]       low_key;
+  logic [3:0]        low_pool;
+  logic [3:0]        high_pool;
+  logic [17:0]       low_key;            // count of low_pool, a cycle old
   logic [17:0]       high_key;
   logic [15:0][3:0]  sorted_pool;
   logic [15:0][17:0] sorted_key;
@@ -40,16 +42,14 @@ module fla_stack_order (
   end
 
   // KEY REFRESH
-  // Two ranks a cycle take their pool's current count, so every key is at
-  // most eight cycles old.
-  assign low_key = held(rank_pool[{1'b0, refresh}]);
-  assign high_key = held(rank_pool[{1'b1, refresh}]);
-
+  // Two pools a cycle have their count added up and registered, and the next
+  // cycle the rank that holds each of them takes it. The add stays out of the
+  // compare-exchange cycle, and every key is at most nine cycles old.
   always_comb begin
     for (int r = 0; r < 16; r++) begin
-      if (4'(r) == {1'b0, refresh}) begin
+      if (rank_pool[r] == low_pool) begin
         fresh_key[r] = low_key;
-      end else if (4'(r) == {1'b1, refresh}) begin
+      end else if (rank_pool[r] == high_pool) begin
         fresh_key[r] = high_key;
       end else begin
         fresh_key[r] = rank_key[r];
@@ -77,12 +77,20 @@ module fla_stack_order (
         rank_pool[r] <= 4'(r);
         rank_key[r] <= {REAL_POOLS[r], 17'd0};
       end
+      low_pool <= 4'd0;
+      high_pool <= 4'd8;
+      low_key <= {REAL_POOLS[0], 17'd0};
+      high_key <= {REAL_POOLS[8], 17'd0};
       mask <= '0;
       odd_phase <= 1'b0;
       refresh <= '0;
     end else begin
       rank_pool <= sorted_pool;
       rank_key <= sorted_key;
+      low_pool <= {1'b0, refresh};
+      high_pool <= {1'b1, refresh};
+      low_key <= held({1'b0, refresh});
+      high_key <= held({1'b1, refresh});
       mask <= held_any;
       odd_phase <= !odd_phase;
       refresh <= refresh + 3'd1;
