@@ -11,7 +11,7 @@ CELL_GDS = $(foreach vt,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 # stage before.
 define ROUTE_STAGE_RULES
 build/$(1)/$(3).sha: build/$(1)/$(2).odb FORCE
-	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/$(4).tcl
+	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/$(4).tcl $(5)
 
 build/$(1)/$(3).odb: build/$(1)/$(3).sha
 	$$(call RUN,$(1)) $$(OPENROAD) flow/$(4).tcl 2>&1 | tee build/$(1)/$(3).log
@@ -20,7 +20,7 @@ endef
 define BACKEND_RULES
 
 # CLOCK TREE, ROUTING AND ECO
-$(call ROUTE_STAGE_RULES,$(1),place,cts,cts)
+$(call ROUTE_STAGE_RULES,$(1),place,cts,cts,flow/scan_order.tcl)
 $(call ROUTE_STAGE_RULES,$(1),cts,grt,global_route)
 $(call ROUTE_STAGE_RULES,$(1),grt,route,detail_route)
 $(call ROUTE_STAGE_RULES,$(1),route,eco,eco)
@@ -48,16 +48,19 @@ build/$(1)/final.gds: build/$(1)/gds.sha
 build/$(1)/views.sha: build/$(1)/final.odb build/$(1)/final.spef FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/views.tcl
 
-$(call VIEWS,$(1)) &: build/$(1)/views.sha
+# The typical view serves only sign-off's power and corner checks at the top.
+$(call VIEWS,$(1)) build/$(1)/$(1)_typical.lib &: build/$(1)/views.sha
 	$$(call RUN,$(1)) CORNERS=slow $$(OPENROAD) flow/views.tcl 2>&1 | tee build/$(1)/views_slow.log
 	$$(call RUN,$(1)) CORNERS=fast $$(OPENROAD) flow/views.tcl 2>&1 | tee build/$(1)/views_fast.log
+	$$(call RUN,$(1)) CORNERS=typical MACRO_LIBS_TYPICAL='$$(SLOW_LIBS_$(1))' $$(OPENROAD) flow/views.tcl 2>&1 \
+	  | tee build/$(1)/views_typical.log
 
 .PHONY: $(foreach stage,$(ROUTE_STAGES) final gds views,$(stage)-$(1)) route-picture-$(1)
 $(foreach stage,$(ROUTE_STAGES),$(stage)-$(1): build/$(1)/$(stage).odb
 )
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
-views-$(1): $(call VIEWS,$(1))
+views-$(1): $(call VIEWS,$(1)) build/$(1)/$(1)_typical.lib
 route-picture-$(1): build/$(1)/final.png
 endef
 

@@ -371,6 +371,11 @@ for {set pads 0} {[mean [dict get [sink_latencies] slow]] < $target - 10 && $pad
 puts "Root padding: $pads buffers"
 report_latency
 
+# SCAN ORDER
+source flow/scan_order.tcl
+puts "Scan links restitched: [order_scan_chains]"
+estimate_parasitics -placement
+
 # INPUT DELAY CELLS
 # Inputs are held only to the mean clock arrival, so every input flop on a late
 # branch misses hold at FF by up to 25 ps. Where setup allows, the port's own

@@ -15,7 +15,7 @@ if {[info exists ::env(CORNERS)]} {
 }
 define_corners {*}$corners
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS fast FF typical TT} $corner]
   foreach vt $vts {
     foreach family {AO INVBUF OA SIMPLE SEQ} {
       foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${process}_nldm_2?????.lib*] {
