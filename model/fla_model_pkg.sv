@@ -48,6 +48,13 @@ package fla_model_pkg;
                      word[37:36], word[38], word[39]);
   endfunction
 
+  function automatic int permitted_pools(logic [15:0] excluded);
+    int count;
+    count = 0;
+    for (int pool = 0; pool < POOLS; pool++) count += int'(!excluded[pool]);
+    return count;
+  endfunction
+
   // STRIPES AND EXPECTED RESPONSES
   class fla_stripe;
     int lane;
@@ -121,6 +128,7 @@ package fla_model_pkg;
     logic [31:0] partial[LANES][POOLS][$];
     logic [31:0] lost[$];
     int pool_frees[LANES][POOLS];
+    int lane_granted[LANES][POOLS];
 
     // pointers held by software: pointer to tenant, or -1 if uncharged
     int held[logic [31:0]];
@@ -142,6 +150,7 @@ package fla_model_pkg;
     int dram_since[POOLS];
     int reads_out[POOLS];
     bit write_out[POOLS];
+    int write_answered[POOLS];          // cycle of the last write response
     logic [31:0] write_address[POOLS];
     logic [255:0] image[logic [31:0]];
     bit live[logic [31:0]];
@@ -182,6 +191,7 @@ package fla_model_pkg;
         for (int pool = 0; pool < POOLS; pool++) begin
           partial[lane][pool].delete();
           pool_frees[lane][pool] = 0;
+          lane_granted[lane][pool] = 0;
         end
       end
       free_set.delete();
@@ -195,6 +205,7 @@ package fla_model_pkg;
         dram_since[pool] = NEVER;
         reads_out[pool] = 0;
         write_out[pool] = 0;
+        write_answered[pool] = 0;
         write_address[pool] = '0;
       end
       image.delete();
@@ -321,6 +332,10 @@ package fla_model_pkg;
       if (status == int'(STATUS_MALFORMED)) begin
         return $sformatf("lane %0d well-formed extent %0d answered malformed", lane, item.index);
       end
+      if (stripe.width > permitted_pools(stripe.excluded) && status != int'(STATUS_NO_POOL)) begin
+        return $sformatf("lane %0d extent %0d of a stripe of %0d that permits %0d pools has status %0d, not refused up front",
+                         lane, item.index, stripe.width, permitted_pools(stripe.excluded), status);
+      end
       if (status != int'(STATUS_GRANTED) && pointer != '0) begin
         return $sformatf("lane %0d refused extent carries pointer (%s)", lane, hex_response(word));
       end
@@ -362,6 +377,7 @@ package fla_model_pkg;
         free_count[pool]--;
         count_pool(pool, cycle);
         held[pointer] = stripe.tenant;
+        lane_granted[lane][pool]++;
         stripe.used[pool] = 1;
         stripe.granted++;
         net[stripe.tenant]++;
@@ -616,6 +632,20 @@ package fla_model_pkg;
       end
     endfunction
 
+    function int refills_out();
+      int total;
+      total = 0;
+      for (int pool = 0; pool < POOLS; pool++) total += reads_out[pool];
+      return total;
+    endfunction
+
+    function int spills_out();
+      int total;
+      total = 0;
+      for (int pool = 0; pool < POOLS; pool++) total += int'(write_out[pool]);
+      return total;
+    endfunction
+
     function string spill_address(logic [31:0] address, int cycle);
       int pool;
       pool = region_of(address);
@@ -668,6 +698,7 @@ package fla_model_pkg;
       int pool;
       pool = region_of(address);
       write_out[pool] = 0;
+      write_answered[pool] = cycle;
       if (okay) begin
         live[address] = 1;
         dram_count[pool]++;
@@ -742,26 +773,35 @@ package fla_model_pkg;
     endfunction
 
     // POINTER ACCOUNT
-    // Pointers in the block that no chunk count explains: head caches at most 16 a lane and pool,
-    // and partly filled batch halves, which the bench knows exactly.
+    // Pointers in the block that no chunk count explains sit in batch halves, which the bench knows,
+    // or in head caches. A head cache takes whole chunks, so it holds a multiple of eight less what
+    // its lane handed out, at most 16, and at least 9 while the stack has a chunk of its pool.
     function string account(int pool, int on_chip, int in_dram_chunks);
       int loose;
       int waiting;
+      int remainder;
+      int least;
+      int full;
       waiting = 0;
+      least = 0;
+      full = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         waiting += partial[lane][pool].size();
+        remainder = (8 - lane_granted[lane][pool] % 8) % 8;
+        least += remainder;
+        full += (remainder == 0) ? 16 : remainder + 8;
       end
       if (in_dram_chunks != dram_count[pool]) begin
         return $sformatf("pool %0d DRAM count reads %0d, expected %0d", pool, in_dram_chunks, dram_count[pool]);
       end
       loose = free_count[pool] - waiting - 8 * (on_chip + in_dram_chunks);
-      if (loose < 0 || loose > 16 * LANES) begin
-        return $sformatf("pool %0d holds %0d free pointers, %0d in batch halves and %0d chunks, leaving %0d for the head caches",
-                         pool, free_count[pool], waiting, on_chip + in_dram_chunks, loose);
+      if (on_chip + in_dram_chunks > 0 && loose != full) begin
+        return $sformatf("pool %0d holds %0d free pointers, %0d in batch halves and %0d chunks, so head caches hold %0d, expected %0d",
+                         pool, free_count[pool], waiting, on_chip + in_dram_chunks, loose, full);
       end
-      if (on_chip + in_dram_chunks > 0 && loose < 9 * LANES) begin
-        return $sformatf("pool %0d has %0d chunks in the stack but the head caches hold only %0d pointers",
-                         pool, on_chip + in_dram_chunks, loose);
+      if (loose < least || loose > 16 * LANES || (loose - least) % 8 != 0) begin
+        return $sformatf("pool %0d holds %0d free pointers, %0d in batch halves and %0d chunks, so head caches hold %0d, not %0d plus whole chunks",
+                         pool, free_count[pool], waiting, on_chip + in_dram_chunks, loose, least);
       end
       return "";
     endfunction

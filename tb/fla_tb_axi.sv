@@ -95,7 +95,8 @@ module fla_tb_axi (
     return board.random.percent(50) ? SLVERR : DECERR;
   endfunction
 
-  // Addresses must not be issued from RESET_GRACE cycles after rst_n falls until the ports reopen.
+  // No address may be raised from RESET_GRACE cycles after rst_n falls until the ports reopen. One
+  // raised before that still completes normally.
   function automatic bit quiet_required();
     return board.core_reset && board.cycle >= board.reset_fell + RESET_GRACE;
   endfunction
@@ -125,7 +126,7 @@ module fla_tb_axi (
       if (quiet_required() && ((awvalid && !aw_before) || (arvalid && !ar_before))) begin
         board.fail($sformatf("AXI address raised %0d cycles after rst_n fell", board.cycle - board.reset_fell));
       end
-      if (board.power_on && board.cycle >= board.reset_fell + 8 && (awvalid || wvalid || arvalid)) begin
+      if (board.power_on && board.core_reset && board.cycle >= board.reset_fell + 8 && (awvalid || wvalid || arvalid)) begin
         board.fail("AXI valid high during power-on reset");
       end
       aw_waiting = awvalid && !awready;
@@ -142,12 +143,18 @@ module fla_tb_axi (
         if (awlen != 8'd0 || awsize != 3'd5 || awburst != 2'b01 || awaddr[4:0] != 5'd0) begin
           board.fail($sformatf("AXI write address %08h len %0d size %0d burst %0d", awaddr, awlen, awsize, awburst));
         end
-        if (quiet_required()) board.fail("AXI write address taken during core reset");
         item.address = awaddr;
         item.epoch = board.epoch;
         item.due = 0;
         item.response = OKAY;
+        pool = board.model.region_of(awaddr);
+        if (board.largest_pool >= 0 && pool != board.largest_pool && !board.model.write_out[board.largest_pool] &&
+            board.cycle > board.model.write_answered[board.largest_pool] + 8) begin
+          board.fail($sformatf("spill of pool %0d while pool %0d, with far more chunks on chip, had no spill outstanding",
+                               pool, board.largest_pool));
+        end
         board.check(board.model.spill_address(awaddr, board.cycle));
+        if (board.model.spills_out() > 4) board.fail("more than four spills await their responses");
         board.spill_addresses++;
         board.axi_outstanding++;
         write_addresses.push_back(item);
@@ -197,8 +204,8 @@ module fla_tb_axi (
         if (arlen != 8'd0 || arsize != 3'd5 || arburst != 2'b01 || araddr[4:0] != 5'd0) begin
           board.fail($sformatf("AXI read address %08h len %0d size %0d burst %0d", araddr, arlen, arsize, arburst));
         end
-        if (quiet_required()) board.fail("AXI read address taken during core reset");
         board.check(board.model.refill_address(araddr, board.cycle));
+        if (board.model.refills_out() > 4) board.fail("more than four AXI reads outstanding");
         board.refill_addresses++;
         board.axi_outstanding++;
         item.address = araddr;

@@ -47,12 +47,14 @@ module fla_tb_host #(
           board.fail($sformatf("lane %0d ports still not ready %0d cycles after rst_n rose", LANE,
                                board.cycle - board.reset_rose));
         end
-        if (resp_valid) begin
+        if (resp_valid && board.responses_closed(LANE)) begin
           board.fail($sformatf("lane %0d resp_valid %0d cycles after rst_n fell (%s)", LANE,
                                board.cycle - board.reset_fell, hex_response(resp_data)));
         end
-        stalled = 1'b0;
-        seen = NEVER;
+        if (board.responses_closed(LANE)) begin
+          stalled = 1'b0;
+          seen = NEVER;
+        end
       end
 
       // RESPONSES

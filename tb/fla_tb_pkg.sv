@@ -3,9 +3,14 @@ package fla_tb_pkg;
   import fla_pkg::*;
   import fla_model_pkg::*;
 
-  localparam int RESET_GRACE = 3;        // rising edges after the first one that follows rst_n falling
+  // Counted from the first rising edge after rst_n falls (edge 0): the top registers the synchronized
+  // reset at edge 0, the lane samples it at edge 1, so ready is low from edge 2 and the response
+  // register clears at edge 2.
+  localparam int READY_GRACE = 2;
+  localparam int RESET_GRACE = 3;
   localparam int RING_GRACE = 3;         // ring cycles from ring_rst_n falling to idle flits
   localparam int RING_TIMEOUT = 400;     // ring cycles an access may take
+  localparam int RING_LISTEN = 3;        // the node hears flits from this ring_clk edge after reset
   localparam int DRAIN_LIMIT = 1024;
   localparam int WALK = 64;
 
@@ -42,6 +47,7 @@ package fla_tb_pkg;
     bit write;
     int node;
     bit response_frame;
+    bit early;                          // sent before the node listens after a ring reset, so lost
     logic [15:0] address;
     logic [31:0] data;
     bit done;
@@ -111,6 +117,7 @@ package fla_tb_pkg;
     int axi_old_outstanding;
     int spill_addresses;
     int refill_addresses;
+    int largest_pool;                   // pool that must be spilled whenever it is free to, or -1
 
     // ring master
     fla_ring_access ring_queue[$];
@@ -162,6 +169,7 @@ package fla_tb_pkg;
       axi_old_outstanding = 0;
       spill_addresses = 0;
       refill_addresses = 0;
+      largest_pool = -1;
       ring_busy = 0;
       waits = 0;
       progress = 0;
@@ -183,15 +191,24 @@ package fla_tb_pkg;
       if (reason != "") fail(reason);
     endfunction
 
+    // An odd multiplier spreads the serial numbers over all 28 bits and keeps them distinct, so that
+    // pointers sharing a memory word differ in high bits too.
     function logic [31:0] fresh_pointer(int pool);
       logic [31:0] pointer;
-      pointer = {pool[3:0], serial[pool][27:0]};
+      logic [31:0] spread;
+      spread = serial[pool] * 32'h09e3_779b;
+      pointer = {pool[3:0], spread[27:0]};
       serial[pool]++;
       return pointer;
     endfunction
 
-    // Host ports are closed from RESET_GRACE cycles after rst_n falls until the walk ends.
+    // Host ports are closed from READY_GRACE cycles after rst_n falls until the walk ends, and no
+    // response is shown from RESET_GRACE cycles on.
     function bit hosts_closed(int lane);
+      return core_reset && cycle >= reset_fell + READY_GRACE && !host_open[lane];
+    endfunction
+
+    function bit responses_closed(int lane);
       return core_reset && cycle >= reset_fell + RESET_GRACE && !host_open[lane];
     endfunction
 

@@ -18,6 +18,7 @@ module fla_tb_ring (
   logic [15:0] answer[4];
   int          collected;
   int          reset_edges;
+  int          released;          // ring_clk edges seen since ring_rst_n rose
 
   initial begin
     ring_in = '0;
@@ -26,6 +27,7 @@ module fla_tb_ring (
     waited = 0;
     collected = 0;
     reset_edges = 0;
+    released = 0;
   end
 
   function automatic logic [15:0] idle_flit();
@@ -53,9 +55,12 @@ module fla_tb_ring (
       board.fail($sformatf("ring response for address %04h names %04h", access.address, answer[1]));
     end
     data = {answer[2], answer[3]};
-    if (access.write && answer[2] != access.data[31:16]) begin
-      board.fail($sformatf("ring write response to %04h returns %04h, written %04h", access.address, answer[2],
-                           access.data[31:16]));
+    if (access.write && data != access.data) begin
+      board.fail($sformatf("ring write response to %04h returns %08h, written %08h", access.address, data,
+                           access.data));
+    end
+    if (!access.write && answer[0][7:0] != 8'h00 && data != '0) begin
+      board.fail($sformatf("ring read of %04h with status %0d returns %08h", access.address, answer[0][7:0], data));
     end
     finish_access(int'(answer[0][7:0]), data, 1'b0);
   endfunction
@@ -79,8 +84,10 @@ module fla_tb_ring (
         passing_due.delete();
         collected = 0;
         sent = 0;
+        released = 0;
       end else if (board.checking) begin
         reset_edges = 0;
+        if (released < RING_LISTEN) released++;
 
         // OUTPUT FLITS
         if (passing.size() > 0 && passing_due[0] == board.ring_cycle) begin
@@ -107,7 +114,9 @@ module fla_tb_ring (
         end
 
         // ACCESS IN PROGRESS
-        if (access == null && board.ring_queue.size() > 0) begin
+        // A frame starts on the edge before the node listens, unless it is meant to be lost.
+        if (access == null && board.ring_queue.size() > 0 &&
+            (released >= RING_LISTEN - 1 || board.ring_queue[0].early)) begin
           access = board.ring_queue.pop_front();
           access.start = board.cycle;
           board.ring_busy = 1'b1;
@@ -130,6 +139,9 @@ module fla_tb_ring (
             if (passing.size() == 0) begin
               finish_access(0, '0, 1'b0);
             end
+          end else if (access.early) begin
+            waited++;
+            if (waited > 40) finish_access(-1, '0, 1'b1);
           end else begin
             waited++;
             if (waited > RING_TIMEOUT) begin
