@@ -64,7 +64,19 @@ module fla_stack_pop_scheduler (
                       && !(pop_valid && pop_pool == 4'(p))
                       && !(avoid_en && head[p][8] == avoid_group)
                       && !drain;
-    assign spill_candidate[p] = spill_allowed[p] && onchip[p] != 10'd0;
+  end
+
+  // The search below is checked again against live conditions, so its
+  // candidates can be a cycle old. Registered, they keep the region compare
+  // out of the search.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_candidate <= '0;
+    end else begin
+      for (int p = 0; p < 16; p++) begin
+        spill_candidate[p] <= spill_allowed[p] && onchip[p] != 10'd0;
+      end
+    end
   end
 
   assign lane_request = poppable & waiting;

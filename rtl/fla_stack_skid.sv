@@ -43,7 +43,10 @@ module fla_stack_skid #(
     if (main_free) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    if (!main_free && accept) begin
+    // The skid loads whenever it could accept, valid or not, so the port's
+    // valid does not fan out to every data flop. Without a valid the entry
+    // stays empty and the data is never used.
+    if (!main_free && in_ready) begin
       skid_data <= in_data;
     end
   end
