@@ -14,8 +14,9 @@ module fla_stack_slot_map (
 
   logic [255:0]      free_map;
   logic [15:0]       row_any;
-  logic [3:0]        row;
+  logic [3:0]        row_q;             // lowest row with a free slot, a cycle old
   logic [15:0]       row_bits;
+  logic              row_last;          // the row's only free slot
   logic [3:0]        column;
   logic              found;
   logic              load;
@@ -29,17 +30,31 @@ module fla_stack_slot_map (
     end
   endfunction
 
-  // LOWEST FREE SLOT
-  // Two levels of 16 keep the search short.
+  // ROW SEARCH
+  // The row is registered to keep the two levels of search in separate
+  // cycles. The next row is searched both with and without the current one,
+  // and the load picks between them, so a row that the load empties is not
+  // chosen again. The load cycle still checks the row's current bits.
   always_comb begin
     for (int r = 0; r < 16; r++) begin
       row_any[r] = free_map[16*r +: 16] != 16'd0;
     end
   end
 
-  assign found = row_any != 16'd0;
-  assign row = lowest(row_any);
-  assign row_bits = free_map[16*row +: 16];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_q <= '0;
+    end else if (load && row_last) begin
+      row_q <= lowest(row_any & ~(16'd1 << row_q));
+    end else begin
+      row_q <= lowest(row_any);
+    end
+  end
+
+  // SLOT IN THE ROW
+  assign row_bits = free_map[16*row_q +: 16];
+  assign found = row_bits != 16'd0;
+  assign row_last = found && (row_bits & (row_bits - 16'd1)) == 16'd0;
   assign column = lowest(row_bits);
   assign load = take || !ready_valid;
 
@@ -53,9 +68,9 @@ module fla_stack_slot_map (
     end else begin
       if (load) begin
         ready_valid <= found;
-        ready_addr <= {row, column};
+        ready_addr <= {row_q, column};
         if (found) begin
-          free_map[{row, column}] <= 1'b0;
+          free_map[{row_q, column}] <= 1'b0;
         end
       end
       if (pop_release) begin
