@@ -3,13 +3,13 @@ Dolerite-FLA design review
 
 The table lists the findings of the plan's two reviews, each with the failing
 case worked through the plan. Rows R1 to R14 come from the first review and S1
-to S6 from the second. *Dolerite-FLA specification* holds each fix.
+to S6 from the second. Row B1 was found by the ``dram`` bench run.
+*Dolerite-FLA specification* holds each fix.
 
 The last column names the testbench run (``+test=NAME``) or flow run that
-shows each fix holds. Every bench run has been made on the RTL. The runs
-``dram``, ``core_reset`` and ``ring_reset`` still fail, so R5, R6, R9 and S6
-stay open until they pass, and the physical rows stay open until their flow
-runs are made at every level.
+shows each fix holds. Every bench run has been made on the RTL, and all eleven
+pass with the fix for B1 in place. The physical rows stay open until their
+flow runs are made at every level.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +181,18 @@ runs are made at every level.
        at once with AXI valids low and no drain.
      - start of every run (both resets), ``core_reset`` (drain on a core reset
        alone), ``ring_reset``
+   * - B1
+     - Lanes 0 to 2 each pop two pools while they are marked, and other
+       lanes' pops take the last chunks of pools 1, 5, 6 and 7 first. The
+       pops wait in the stack on dry pools, no lane may issue a third, and
+       the extents waiting at pick for marked pools 2, 3 and 9 to 15 never
+       get a pointer. The lanes accept their last requests by cycle 16,940
+       and never answer again.
+     - serious
+     - The stack answers a pop waiting on a dry pool with an empty fill in a
+       cycle with no chunk pop. The empty fill ends the lane's pending pop and
+       writes nothing.
+     - ``dram`` (drain with slow refills, extents waiting at pick)
 
 Work that changes the architecture later gets the same review, and its rows
 are added here.

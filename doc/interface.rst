@@ -475,7 +475,8 @@ lane moves at most one pop or one chunk every two cycles. The top uses the
 stack's ``lane_pop_ready``, ``lane_ret_ready`` and ``cfg_ready`` directly. In
 the lane, ``pop_ready``, ``ret_ready``, ``host_resp_ready`` and the valid
 inputs reach flops through shallow logic, and ``fill_pool`` and ``fill_data``
-are captured straight into the lane's two fill entries.
+are captured straight into the lane's two fill entries. ``fill_empty`` reaches
+the entries' clock gates through the same gate as ``fill_valid``.
 
 Lane (``fla_lane``), host ports on the south edge, the rest on the north edge.
 
@@ -518,10 +519,10 @@ Lane (``fla_lane``), host ports on the south edge, the rest on the north edge.
      - out, in, out
      - 1, 1, 4
      - a request for one chunk of a pool; at most two outstanding
-   * - ``fill_valid``, ``fill_pool``, ``fill_data``
+   * - ``fill_valid``, ``fill_pool``, ``fill_empty``, ``fill_data``
      - in
-     - 1, 4, 256
-     - a popped chunk for this lane, one for each pop, in any order
+     - 1, 4, 1, 256
+     - the answer to each of this lane's pops, in any order: a popped chunk, or with ``fill_empty`` high no chunk because the pool is dry (``fill_data`` is then don't care)
    * - ``ret_valid``, ``ret_ready``, ``ret_pool``, ``ret_first``, ``ret_last``, ``ret_data``
      - out, in, out, out, out, out
      - 1, 1, 4, 1, 1, 256
@@ -538,7 +539,10 @@ registers ``rst_n`` once.
 A lane issues a pop only for a pool marked in the non-empty mask whose head
 cache holds 8 pointers or fewer, with no pop of that pool pending and fewer
 than two pops pending in all. The pool with the fewest pointers goes first. A
-pop stays pending until the fourth word of its chunk is written.
+pop stays pending until the fourth word of its chunk is written, or until an
+empty fill of its pool arrives. An empty fill writes nothing and leaves the
+pool's pointer count as it was. The lane pops the pool again once it is marked
+in the non-empty mask.
 
 A run of two chunks is decided when read-out starts, if both halves of the pool
 are full then, and the older half is returned first. With ``ret_ready`` high a
@@ -574,11 +578,11 @@ east end.
    * - ``lane_pop_valid``, ``lane_pop_ready``, ``lane_pop_pool``, ``lane_pop_lane``
      - in, out, in, in
      - 1, 1, 4, 2
-     - a lane's pop, which waits in the stack until its pool has a chunk. A pop of a pool at or above ``POOLS`` is accepted and dropped.
-   * - ``lane_fill_valid``, ``lane_fill_lane``, ``lane_fill_pool``, ``lane_fill_data``
+     - a lane's pop, which waits in the stack until its pool has a chunk or is answered empty once its pool is dry. A pop of a pool at or above ``POOLS`` is accepted and dropped.
+   * - ``lane_fill_valid``, ``lane_fill_lane``, ``lane_fill_pool``, ``lane_fill_empty``, ``lane_fill_data``
      - out
-     - 1, 2, 4, 256
-     - the chunk popped for a lane. Lane and pool hold their last value while valid is low.
+     - 1, 2, 4, 1, 256
+     - the answer to a lane's pop, a chunk or with ``lane_fill_empty`` high none. Lane, pool and empty hold their last value while valid is low, and the data also holds through an empty answer.
    * - ``lane_ret_valid``, ``lane_ret_ready``, ``lane_ret_lane``, ``lane_ret_pool``, ``lane_ret_first``, ``lane_ret_last``, ``lane_ret_data``
      - in, out, in, in, in, in, in
      - 1, 1, 2, 4, 1, 1, 256
@@ -612,6 +616,15 @@ run's first chunk is taken only when both bank groups have a free slot, unless
 it is also the run's last. ``lane_pop_ready`` is low while the pool of the
 pop at the input already has four lanes waiting.
 
+A pool is dry when its bit of the non-empty mask is 0, that is with no chunk
+on chip, in DRAM, on a refill in flight or in a spill awaiting its response.
+In a cycle with no chunk pop for a lane, the stack takes the oldest lane
+waiting on one dry pool, round robin over such pools, and answers it with an
+empty fill. An empty answer reads no bank and leaves the pool's head, next and
+counts alone. It comes out of ``lane_fill_*`` in the same cycles as a chunk
+popped at that point, and it goes ahead of a spill. No answer is given while
+``drain`` is seen.
+
 Where requests meet
 -------------------
 
@@ -634,6 +647,10 @@ Where requests meet
      - served in arbiter order; a charge never writes the limit, a ring write never writes in-use
    * - a lane pop and a spill
      - the lane pop goes first
+   * - a pop waiting on a dry pool
+     - answered with an empty fill in a cycle with no chunk pop, ahead of a spill. A chunk that reaches the pool after the answer is left for the lane's next pop.
+   * - a chunk pop and an empty answer
+     - the chunk pop goes first, and the empty answer waits for a cycle without one
    * - one pool popped in two cycles in a row
      - the second pop waits a cycle
    * - spill and refill of one pool

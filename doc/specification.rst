@@ -278,6 +278,10 @@ cycle     step
 11 to 14  Pointers eligible, two a cycle.
 ========= ================================================================
 
+When the pool has run dry the stack answers the pop with an empty fill, which
+arrives in cycle 9 like a chunk. It writes no word and only ends the pending
+pop, so the lane can pop another pool.
+
 A pointer becomes eligible only after its word is written, so the head cache's
 read and write ports never meet on one word. The two fill entries hold all
 chunks that can be outstanding, so ``fill_*`` needs no ready. With two pops in
@@ -350,6 +354,22 @@ c5      ``lane_fill_valid`` with the lane and pool.
 A pool popped in one cycle cannot be popped in the next. A spill is picked
 and read in the same way, but its slot stays taken and its data goes to the
 AXI write channel.
+
+A lane can wait on a pool that another lane has emptied, and with two pops
+pending on dry pools its extents could wait at pick for ever. In a cycle with
+no lane pop, the scheduler therefore takes the oldest lane waiting on a dry
+pool (mask bit 0), round robin over such pools, ahead of a spill.
+
+======= ==================================================================
+cycle   empty answer
+======= ==================================================================
+c2      The scheduler finds no chunk pop, dequeues the waiting lane of a
+        dry pool and registers the answer.
+c3      No bank read, and head, next and counts stay as they are.
+c4      Lane and pool into the ``lane_fill_*`` register, with
+        ``lane_fill_empty`` set. The data register keeps its value.
+c5      ``lane_fill_valid`` with ``lane_fill_empty`` high.
+======= ==================================================================
 
 The push side does one operation a cycle, and each chunk costs one
 operation. Failed spills go first, then refills, then lane chunks. Refills
@@ -683,13 +703,13 @@ Counts come from the port tables of *Dolerite-FLA interface*.
      - south
      - north
      - west
-   * - lane (789)
+   * - lane (790)
      - 134: allocate 50, response 42, free 42
-     - 655: return 264, fill 261, order 80, charge 12, refund 12, tenant 7,
+     - 656: return 264, fill 262, order 80, charge 12, refund 12, tenant 7,
        pop 6, grant 2, clock, reset and scan 11
      - 
-   * - stack (1,368)
-     - 640: return 266, fill 263, order 80, pop 8, scan 20, clock, reset and
+   * - stack (1,369)
+     - 641: return 266, fill 264, order 80, pop 8, scan 20, clock, reset and
        scan enable 3
      - 650: W 291, R 261, AW 47, AR 47, B 4
      - 78: registers 76, drain 2
@@ -699,7 +719,7 @@ Counts come from the port tables of *Dolerite-FLA interface*.
      - 101: scan 64, ring 32, clocks, resets and scan enable 5
 
 North and south pins use the vertical layers and west pins the horizontal ones.
-The lane's 655 north pins need about 31 um at 0.096 um on each of M3 and M5,
+The lane's 656 north pins need about 31 um at 0.096 um on each of M3 and M5,
 and the lane has 35.5 um outside the monitor's span.
 
 Routing layers are M1 to M5 in a lane, M1 to M6 in the stack and M1 to M7 at

@@ -21,6 +21,7 @@ module fla_lane_head_cache
 
   input  logic             fill_valid,
   input  logic [3:0]       fill_pool,
+  input  logic             fill_empty,          // no chunk, the pool is dry
   input  logic [255:0]     fill_data,
 
   output logic             sram_read_en,
@@ -65,18 +66,23 @@ module fla_lane_head_cache
   // FILL QUEUE
   // Two entries are enough because a pop stays pending until its chunk is
   // written, and at most two pops are pending. The entries capture fill_data
-  // from the port, so fill_valid reaches each clock gate enable through one gate.
+  // from the port, so the fill flags reach each clock gate enable through one gate.
 
+  logic         fill_chunk;
+  logic         fill_none;
   logic         fill_slot_q;
   logic [1:0]   entry_valid_q;
   logic [3:0]   entry_pool_q [2];
   logic [255:0] entry_data_q [2];
   logic [1:0]   entry_clk;
 
+  assign fill_chunk = fill_valid & ~fill_empty;
+  assign fill_none = fill_valid & fill_empty;
+
   for (genvar e = 0; e < 2; e++) begin : g_fill_entry
     fla_clock_gate u_gate (
       .clk       (clk),
-      .enable    (fill_valid & (fill_slot_q == 1'(e))),
+      .enable    (fill_chunk & (fill_slot_q == 1'(e))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[e])
     );
@@ -126,11 +132,11 @@ module fla_lane_head_cache
       write_entry_q <= 1'b0;
       write_word_q <= '0;
     end else begin
-      if (fill_valid) begin
+      if (fill_chunk) begin
         fill_slot_q <= ~fill_slot_q;
       end
       for (int e = 0; e < 2; e++) begin
-        if (fill_valid & (fill_slot_q == 1'(e))) begin
+        if (fill_chunk & (fill_slot_q == 1'(e))) begin
           entry_valid_q[e] <= 1'b1;
         end else if (chunk_done & (write_entry_q == 1'(e))) begin
           entry_valid_q[e] <= 1'b0;
@@ -146,9 +152,9 @@ module fla_lane_head_cache
   end
 
   // POP CHOICE
-  // A pool is asked for only while the stack marks it non-empty, so that a
-  // pending pop never waits on a dry pool while the pick stage waits for
-  // another one.
+  // A pool is asked for only while the stack marks it non-empty. Another
+  // lane can still take its last chunk, and the stack then answers the pop
+  // with an empty fill, so a pending pop never waits on a dry pool.
 
   logic [POOLS-1:0] candidate;
   logic             pop_load;
@@ -200,7 +206,7 @@ module fla_lane_head_cache
       if (choose) begin
         pop_pool <= node_pool[0];
       end
-      outstanding_q <= outstanding_q + {1'b0, choose} - {1'b0, chunk_done};
+      outstanding_q <= outstanding_q + {1'b0, choose} - {1'b0, chunk_done} - {1'b0, fill_none};
     end
   end
 
@@ -243,7 +249,7 @@ module fla_lane_head_cache
         end
         if (choose & (node_pool[0] == 4'(p))) begin
           pending_q[p] <= 1'b1;
-        end else if (write_select[p] & chunk_done) begin
+        end else if ((write_select[p] & chunk_done) | (fill_none & (fill_pool == 4'(p)))) begin
           pending_q[p] <= 1'b0;
         end
       end

@@ -17,6 +17,7 @@ module fla_stack (
   output logic         lane_fill_valid,
   output logic [1:0]   lane_fill_lane,
   output logic [3:0]   lane_fill_pool,
+  output logic         lane_fill_empty,
   output logic [255:0] lane_fill_data,
 
   input  logic         lane_ret_valid,
@@ -166,6 +167,7 @@ module fla_stack (
   logic [3:0]        pop_pool;
   logic [1:0]        pop_lane;
   logic              pop_spill;
+  logic              pop_empty;
 
   fla_stack_pop_scheduler u_scheduler (
     .clk              (clk),
@@ -175,6 +177,7 @@ module fla_stack (
     .oldest_lane      (oldest_lane),
     .onchip           (onchip),
     .head             (head),
+    .nonempty         (lane_order[79:64]),
     .spill_allowed    (spill_allowed),
     .spill_ready      (spill_ready),
     .spill_wanted     (spill_wanted),
@@ -187,7 +190,8 @@ module fla_stack (
     .pop_valid        (pop_valid),
     .pop_pool         (pop_pool),
     .pop_lane         (pop_lane),
-    .pop_spill        (pop_spill)
+    .pop_spill        (pop_spill),
+    .pop_empty        (pop_empty)
   );
 
   // POOL TABLE AND LINKS
@@ -350,6 +354,7 @@ module fla_stack (
   logic         read_group;
   logic         read_spill;
   logic [1:0]   read_lane;
+  logic         read_empty;
   logic [3:0]   read_pool;
   logic [255:0] read_chunk;
   logic         fill_clk;
@@ -357,8 +362,10 @@ module fla_stack (
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       read_valid <= 1'b0;
+      read_empty <= 1'b0;
     end else begin
       read_valid <= pop_valid;
+      read_empty <= pop_empty;
     end
   end
 
@@ -373,16 +380,23 @@ module fla_stack (
   assign read_chunk = bank_data[read_group];
 
   // FILL OUTPUT
+  // An empty answer leaves the data register alone.
+  logic read_answer;
+
+  assign read_answer = (read_valid && !read_spill) || read_empty;
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       lane_fill_valid <= 1'b0;
       lane_fill_lane <= '0;
       lane_fill_pool <= '0;
+      lane_fill_empty <= 1'b0;
     end else begin
-      lane_fill_valid <= read_valid && !read_spill;
-      if (read_valid && !read_spill) begin
+      lane_fill_valid <= read_answer;
+      if (read_answer) begin
         lane_fill_lane <= read_lane;
         lane_fill_pool <= read_pool;
+        lane_fill_empty <= read_empty;
       end
     end
   end

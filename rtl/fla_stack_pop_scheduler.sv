@@ -9,6 +9,7 @@ module fla_stack_pop_scheduler (
   input  logic [15:0][1:0] oldest_lane,
   input  logic [15:0][9:0] onchip,
   input  logic [15:0][8:0] head,
+  input  logic [15:0]      nonempty,    // the lanes' mask, registered
 
   // spill conditions
   input  logic [15:0]      spill_allowed,
@@ -28,7 +29,8 @@ module fla_stack_pop_scheduler (
   output logic             pop_valid,
   output logic [3:0]       pop_pool,
   output logic [1:0]       pop_lane,
-  output logic             pop_spill
+  output logic             pop_spill,
+  output logic             pop_empty    // answer without a chunk
 );
 
   logic [15:0]      poppable;
@@ -36,6 +38,10 @@ module fla_stack_pop_scheduler (
   logic [15:0]      lane_grant;
   logic             lane_go;
   logic [3:0]       lane_pool;
+  logic [15:0]      dry_request;
+  logic [15:0]      dry_grant;
+  logic             empty_go;
+  logic [3:0]       empty_pool;
   logic [15:0]      spill_candidate;
   logic [3:0]       quarter_valid;
   logic [3:0][3:0]  quarter_pool;
@@ -94,8 +100,28 @@ module fla_stack_pop_scheduler (
 
   assign lane_go = lane_grant != 16'd0;
   assign lane_pool = encode(lane_grant);
-  assign dequeue = lane_go;
-  assign dequeue_pool = lane_pool;
+
+  // EMPTY ANSWERS
+  // A lane waiting on a dry pool is answered without a chunk to end its
+  // pending pop. With two pops pending on dry pools a lane could otherwise
+  // never ask for the pools its waiting extents need. Chunk pops go first,
+  // and an empty answer takes the cycle ahead of a spill.
+  assign dry_request = waiting & ~nonempty & {16{!drain}};
+
+  fla_stack_round_robin #(
+    .WIDTH (16)
+  ) u_empty_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (dry_request),
+    .advance (!lane_go),
+    .grant   (dry_grant)
+  );
+
+  assign empty_go = !lane_go && dry_grant != 16'd0;
+  assign empty_pool = encode(dry_grant);
+  assign dequeue = lane_go || empty_go;
+  assign dequeue_pool = lane_go ? lane_pool : empty_pool;
 
   // SPILL SOURCE
   // The pool with most chunks on chip is found over two cycles. The result
@@ -164,7 +190,7 @@ module fla_stack_pop_scheduler (
     best_pool <= final_pool;
   end
 
-  assign spill_go = !lane_go && spill_wanted && spill_ready && best_valid
+  assign spill_go = !lane_go && !empty_go && spill_wanted && spill_ready && best_valid
                  && poppable[best_pool] && spill_allowed[best_pool];
   assign spill_start = spill_go;
   assign spill_start_pool = best_pool;
@@ -173,14 +199,16 @@ module fla_stack_pop_scheduler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop_valid <= 1'b0;
+      pop_empty <= 1'b0;
     end else begin
       pop_valid <= lane_go || spill_go;
+      pop_empty <= empty_go;
     end
   end
 
   always_ff @(posedge clk) begin
-    pop_pool <= lane_go ? lane_pool : best_pool;
-    pop_lane <= oldest_lane[lane_pool];
+    pop_pool <= dequeue ? dequeue_pool : best_pool;
+    pop_lane <= oldest_lane[dequeue_pool];
     pop_spill <= !lane_go;
   end
 

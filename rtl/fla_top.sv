@@ -111,6 +111,7 @@ module fla_top (
   logic [3:0][3:0] pop_pool;
   logic [3:0] fill_valid;
   logic [3:0][3:0] fill_pool;
+  logic [3:0] fill_empty;
   logic [3:0][255:0] fill_data;
   logic [3:0] ret_valid;
   logic [3:0] ret_ready;
@@ -151,6 +152,7 @@ module fla_top (
   logic lane_fill_valid;
   logic [1:0] lane_fill_lane;
   logic [3:0] lane_fill_pool;
+  logic lane_fill_empty;
   logic [255:0] lane_fill_data;
   logic lane_ret_valid;
   logic lane_ret_ready;
@@ -258,6 +260,7 @@ module fla_top (
     .pop_pool            (pop_pool[0]),
     .fill_valid          (fill_valid[0]),
     .fill_pool           (fill_pool[0]),
+    .fill_empty          (fill_empty[0]),
     .fill_data           (fill_data[0]),
     .ret_valid           (ret_valid[0]),
     .ret_ready           (ret_ready[0]),
@@ -298,6 +301,7 @@ module fla_top (
     .pop_pool            (pop_pool[1]),
     .fill_valid          (fill_valid[1]),
     .fill_pool           (fill_pool[1]),
+    .fill_empty          (fill_empty[1]),
     .fill_data           (fill_data[1]),
     .ret_valid           (ret_valid[1]),
     .ret_ready           (ret_ready[1]),
@@ -338,6 +342,7 @@ module fla_top (
     .pop_pool            (pop_pool[2]),
     .fill_valid          (fill_valid[2]),
     .fill_pool           (fill_pool[2]),
+    .fill_empty          (fill_empty[2]),
     .fill_data           (fill_data[2]),
     .ret_valid           (ret_valid[2]),
     .ret_ready           (ret_ready[2]),
@@ -378,6 +383,7 @@ module fla_top (
     .pop_pool            (pop_pool[3]),
     .fill_valid          (fill_valid[3]),
     .fill_pool           (fill_pool[3]),
+    .fill_empty          (fill_empty[3]),
     .fill_data           (fill_data[3]),
     .ret_valid           (ret_valid[3]),
     .ret_ready           (ret_ready[3]),
@@ -410,6 +416,7 @@ module fla_top (
     .pop_pool            (pop_pool[0]),
     .fill_valid          (fill_valid[0]),
     .fill_pool           (fill_pool[0]),
+    .fill_empty          (fill_empty[0]),
     .fill_data           (fill_data[0]),
     .ret_valid           (ret_valid[0]),
     .ret_ready           (ret_ready[0]),
@@ -442,6 +449,7 @@ module fla_top (
     .stack_fill_valid    (lane_fill_valid),
     .stack_fill_lane     (lane_fill_lane),
     .stack_fill_pool     (lane_fill_pool),
+    .stack_fill_empty    (lane_fill_empty),
     .stack_fill_data     (lane_fill_data),
     .stack_order         (lane_order)
   );
@@ -467,6 +475,7 @@ module fla_top (
     .pop_pool            (pop_pool[1]),
     .fill_valid          (fill_valid[1]),
     .fill_pool           (fill_pool[1]),
+    .fill_empty          (fill_empty[1]),
     .fill_data           (fill_data[1]),
     .ret_valid           (ret_valid[1]),
     .ret_ready           (ret_ready[1]),
@@ -499,6 +508,7 @@ module fla_top (
     .stack_fill_valid    (lane_fill_valid),
     .stack_fill_lane     (lane_fill_lane),
     .stack_fill_pool     (lane_fill_pool),
+    .stack_fill_empty    (lane_fill_empty),
     .stack_fill_data     (lane_fill_data),
     .stack_order         (lane_order)
   );
@@ -524,6 +534,7 @@ module fla_top (
     .pop_pool            (pop_pool[2]),
     .fill_valid          (fill_valid[2]),
     .fill_pool           (fill_pool[2]),
+    .fill_empty          (fill_empty[2]),
     .fill_data           (fill_data[2]),
     .ret_valid           (ret_valid[2]),
     .ret_ready           (ret_ready[2]),
@@ -556,6 +567,7 @@ module fla_top (
     .stack_fill_valid    (lane_fill_valid),
     .stack_fill_lane     (lane_fill_lane),
     .stack_fill_pool     (lane_fill_pool),
+    .stack_fill_empty    (lane_fill_empty),
     .stack_fill_data     (lane_fill_data),
     .stack_order         (lane_order)
   );
@@ -581,6 +593,7 @@ module fla_top (
     .pop_pool            (pop_pool[3]),
     .fill_valid          (fill_valid[3]),
     .fill_pool           (fill_pool[3]),
+    .fill_empty          (fill_empty[3]),
     .fill_data           (fill_data[3]),
     .ret_valid           (ret_valid[3]),
     .ret_ready           (ret_ready[3]),
@@ -613,6 +626,7 @@ module fla_top (
     .stack_fill_valid    (lane_fill_valid),
     .stack_fill_lane     (lane_fill_lane),
     .stack_fill_pool     (lane_fill_pool),
+    .stack_fill_empty    (lane_fill_empty),
     .stack_fill_data     (lane_fill_data),
     .stack_order         (lane_order)
   );
@@ -701,6 +715,7 @@ module fla_top (
     .lane_fill_valid (lane_fill_valid),
     .lane_fill_lane  (lane_fill_lane),
     .lane_fill_pool  (lane_fill_pool),
+    .lane_fill_empty (lane_fill_empty),
     .lane_fill_data  (lane_fill_data),
     .lane_ret_valid  (lane_ret_valid),
     .lane_ret_ready  (lane_ret_ready),

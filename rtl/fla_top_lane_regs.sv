@@ -24,6 +24,7 @@ module fla_top_lane_regs #(
   input  logic [3:0]   pop_pool,
   output logic         fill_valid,
   output logic [3:0]   fill_pool,
+  output logic         fill_empty,
   output logic [255:0] fill_data,
   input  logic         ret_valid,
   output logic         ret_ready,
@@ -60,6 +61,7 @@ module fla_top_lane_regs #(
   input  logic         stack_fill_valid,
   input  logic [1:0]   stack_fill_lane,
   input  logic [3:0]   stack_fill_pool,
+  input  logic         stack_fill_empty,
   input  logic [255:0] stack_fill_data,
   input  logic [79:0]  stack_order
 );
@@ -163,6 +165,7 @@ module fla_top_lane_regs #(
 
   always_ff @(posedge fill_clk) begin
     fill_pool <= stack_fill_pool;
+    fill_empty <= stack_fill_empty;
     fill_data <= stack_fill_data;
   end
 
