@@ -583,6 +583,13 @@ top         ``ring_clk`` 1      about 80 (first number)
 With the spill entries holding slot numbers the stack's chains fit under the
 1,000-flop limit.
 
+Chains are cut by location after global placement, as serpentines over 10 um
+bands, so each chain covers one compact stretch. Once the clock tree exists the
+flops of each chain are put in order again by their clock arrival at FF, in
+2 ps bins from the latest, and by location inside a bin. A link then never runs
+from an early leaf to a much later one, which would need hold buffers in shift
+mode. On the lane this took the clock tree stage from 2,414 to 2,059 buffers.
+
 Floorplan
 ---------
 
@@ -626,7 +633,10 @@ width.
 * Lane. The head cache sits at the west edge, mirrored so that its pins face
   east. The free batch buffer sits at the east edge with its pins facing west,
   and logic fills the space between. Host pins are on the south edge and all
-  other ports on the north edge.
+  other ports on the north edge. Both memories sit 4.32 um above the core's
+  south edge, which leaves a 17.2 um band under the 655 north pins. The
+  first routes, with the memories centred and an 11.8 um band, had every
+  detailed-route marker after the first passes in that band (run r06).
 * Stack. Group 0 forms a 2 x 2 block at the west end and group 1 one at the
   east end, each pair of banks facing a shared pin channel. The pool and link
   tables lie in the middle. AXI pins are on the north edge and lane pins on
@@ -666,7 +676,7 @@ M6, so they run on M6 over the north part of the lanes, whose own routing stops
 at M5.
 
 The monitor's keep-out is blocked for placement and for routing on M1 to M7.
-The lane keeps its north pins out of the middle 31 um of its edge, 3 um more
+The lane keeps its north pins out of the middle 27 um of its edge, 1 um more
 than the keep-out on each side. The four lanes share one abstract, so all
 four leave that span empty. The clock enters on the west edge, and its trunk
 runs east along the channel and passes south of the monitor on M6 over lane 1.
@@ -700,7 +710,8 @@ Counts come from the port tables of *Dolerite-FLA interface*.
 
 North and south pins use the vertical layers and west pins the horizontal ones.
 The lane's 655 north pins need about 31 um at 0.096 um on each of M3 and M5,
-and the lane has 35.5 um outside the monitor's span.
+and the lane has 39.5 um outside the monitor's span, so its pin rows are about
+80% full.
 
 Routing layers are M1 to M5 in a lane, M1 to M6 in the stack and M1 to M7 at
 the top. M8 and M9 carry power over everything, the monitor included.

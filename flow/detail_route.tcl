@@ -8,7 +8,9 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 # Layers come from set_routing_layers in prepare_design. M1 serves pin access only.
-detailed_route -output_drc $out/route.drc.rpt -output_maze $out/route.maze.log -droute_end_iter 64 -verbose 1
+# A marker report after each pass shows where a slow route is stuck.
+detailed_route -output_drc $out/route.drc.rpt -output_maze $out/route.maze.log -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 1
 
 if {![design_is_routed]} {
   fail "nets are left unrouted"

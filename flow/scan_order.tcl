@@ -2,10 +2,16 @@
 # Chains are stitched by location before the tree exists, so neighbours on a
 # chain often hang on different leaves, and a direct QN to SI link between an
 # early leaf and a late one misses hold at FF. On the lane 823 of 958 hold
-# buffer chains ended on an SI pin. Each chain keeps its flops and its ends,
-# and its flops are put in order of falling clock arrival at FF, leaf by leaf,
-# so that every link runs from a flop clocked no earlier than the next one.
-# Shift runs at 100 MHz, so the longer wires cost nothing there.
+# buffer chains ended on an SI pin. Each chain keeps its flops and its ends.
+# Its flops are sorted into 2 ps bins of clock arrival at FF, latest bin
+# first, and keep their location order inside a bin. A link then runs from a
+# flop clocked no more than 2 ps before the next one, and each bin is one
+# sweep over the chain's stretch. Sorting by arrival alone made the stack's
+# chains jump between the hundreds of link table gates, and its global route
+# then needed extra passes against overflow. Bins of 8 ps kept the lane's hold
+# buffers, since OCV takes about 9 ps of a link's slack between leaves.
+set arrival_bin 2e-12
+
 # Scan inputs that a net reaches directly or through repair buffers
 proc scan_inputs {net} {
   set found {}
@@ -106,28 +112,23 @@ proc order_scan_chains {} {
       fail "chain of scan_in\[$bit\] does not end on one scan_out path"
     }
 
-    # Leaves in order of falling mean arrival, flops in chain order inside
-    set leaves [dict create]
+    # Bins of falling arrival, chain order inside a bin
+    set binned {}
     set index 0
+    set leaves [dict create]
     foreach flop $flops {
       set name [$flop getName]
       if {![dict exists $arrival $name]} {
         fail "scan flop $name has no clock arrival"
       }
-      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $index [dict get $arrival $name] $flop]
+      set bin [expr {int(floor([dict get $arrival $name] / $::arrival_bin))}]
+      lappend binned [list $bin $index $flop]
+      dict set leaves [[[$flop findITerm CLK] getNet] getName] 1
       incr index
     }
-    set ranked {}
-    dict for {leaf members} $leaves {
-      set mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
-      lappend ranked [list $mean $members]
-    }
-    set ordered {}
-    foreach entry [lsort -real -decreasing -index 0 $ranked] {
-      foreach member [lsort -integer -index 0 [lindex $entry 1]] {
-        lappend ordered [lindex $member 2]
-      }
-    }
+    set ordered [lmap entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $binned]] {
+      lindex $entry 2
+    }]
 
     # Restitch
     set previous $head
@@ -141,7 +142,8 @@ proc order_scan_chains {} {
     set tail [lindex $tail_loads 0]
     $tail disconnect
     $tail connect $previous
-    puts [format "Chain %d: %d flops on %d leaves" $bit [llength $ordered] [dict size $leaves]]
+    set bins [llength [lsort -unique [lmap entry $binned { lindex $entry 0 }]]]
+    puts [format "Chain %d: %d flops on %d leaves in %d bins" $bit [llength $ordered] [dict size $leaves] $bins]
   }
   return $links
 }

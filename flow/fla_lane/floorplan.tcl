@@ -28,8 +28,11 @@ prepare_design
 # MACROS
 # Every SRAM pin is on M4 at the macro's west edge. The head cache sits at the
 # west edge mirrored, so its pins face east into the logic, and the free batch
-# buffer sits at the east edge unmirrored, its pins facing west. Both are
-# centred in height, between the host pins on the south and the top's on the north.
+# buffer sits at the east edge unmirrored, its pins facing west. Both sit low,
+# 4.32 um above the core's south edge. Centred in height, they left an 11.8 um
+# band under the top's 655 north pins, and every detailed-route marker after
+# the first passes lay in that band's corners. Low, they leave 17.2 um. The
+# host pins on the south edge run on M5 over the memories.
 set memories [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
 set head_cache [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *head*]
 set free_batch [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *free*]
@@ -39,7 +42,7 @@ if {[llength $memories] != 2 || [llength $head_cache] != 1 || [llength $free_bat
 
 set memory_width 8.36
 set memory_height 33.6
-set memory_y [snap [expr {$margin + ($core_height - $memory_height) / 2}] 2.16]
+set memory_y [expr {$margin + 4.32}]
 set east_x [expr {$margin + [snap_down [expr {$core_width - $memory_width}] 0.432]}]
 place_macro -macro_name [[sta::sta_to_db_inst $head_cache] getName] -location [list $margin $memory_y] -orientation MY
 place_macro -macro_name [[sta::sta_to_db_inst $free_batch] getName] -location [list $east_x $memory_y] -orientation R0

@@ -8,11 +8,12 @@ pin_row bottom 2 [expr {$die_width - 2}] {M5} [ports_of \
 
 # TOP PORTS
 # North edge. At the top the monitor keep-out covers the middle of lane 1's
-# north edge, so that stretch stays free of pins on every copy. Fills and the
+# north edge, so that stretch, 25 um and 1 um either side, stays free of pins
+# on every copy. With 3 um either side the rows were 92% full. Fills and the
 # order come in west of it, near the head cache, and returns leave east of
 # it, near the free batch buffer. Clock, reset and scan sit by the keep-out,
 # in the middle of the lane.
-set monitor_gap 31.0
+set monitor_gap 27.0
 set gap_west [expr {($die_width - $monitor_gap) / 2}]
 set gap_east [expr {($die_width + $monitor_gap) / 2}]
 pin_row top 2 $gap_west {M3 M5} [ports_of \
