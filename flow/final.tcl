@@ -4,8 +4,9 @@ load_stage eco
 
 # FILL
 # Plain fillers only. The DECAP cells carry M1 shapes that can break spacing
-# to wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# to wires that are already routed. Each Vt has its own fillers, since rows
+# take the implant of their neighbours.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies 1
