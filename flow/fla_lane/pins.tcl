@@ -17,7 +17,7 @@ set monitor_gap 27.0
 set gap_west [expr {($die_width - $monitor_gap) / 2}]
 set gap_east [expr {($die_width + $monitor_gap) / 2}]
 pin_row top 2 $gap_west {M3 M5} [ports_of \
-  fill_valid fill_pool* fill_data* order* pop_valid pop_ready pop_pool* \
+  fill_valid fill_empty fill_pool* fill_data* order* pop_valid pop_ready pop_pool* \
   quota_charge_* quota_grant_* clk rst_n scan_en scan_in*]
 pin_row top $gap_east [expr {$die_width - 2}] {M3 M5} [ports_of \
   scan_out* refund_* free_tenant_* ret_valid ret_ready ret_pool* ret_first ret_last ret_data*]

@@ -4,7 +4,7 @@
 # returns follow.
 pin_row bottom $logic_west $logic_east {M3 M5} [ports_of \
   clk rst_n scan_en scan_in* \
-  lane_fill_valid lane_fill_lane* lane_fill_pool* lane_fill_data* lane_order* \
+  lane_fill_valid lane_fill_empty lane_fill_lane* lane_fill_pool* lane_fill_data* lane_order* \
   lane_pop_valid lane_pop_ready lane_pop_pool* lane_pop_lane* \
   lane_ret_valid lane_ret_ready lane_ret_lane* lane_ret_pool* lane_ret_first lane_ret_last lane_ret_data* \
   scan_out*]
