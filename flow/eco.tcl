@@ -16,27 +16,21 @@ proc worst_slacks {} {
     [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
 }
 
-# Hold keeps a smaller margin than before routing, since the slack now rests on
-# extracted wires.
+# The stage runs only on a miss at either corner, since every round costs a
+# whole detailed route. Repair then aims at a margin, hold smaller than before
+# routing because the slack now rests on extracted wires.
 set setup_margin 0
 set hold_margin 4
 lassign [worst_slacks] setup_before hold_before
 puts [format "Before ECO: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_before $hold_before]
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
+if {$setup_before >= 0 && $hold_before >= 0} {
   puts "No ECO needed"
   save_db eco
   exit
 }
 
 # REPAIR
-# Cells are remembered by place, so that the nets of every new, resized or
-# moved cell lose their wires and are routed again.
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 global_route -start_incremental
 if {$setup_before < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -46,27 +40,22 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells {HB*}]
 detailed_placement
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]]} {
+# Every signal wire is taken off and the design is routed again on the global
+# route's guides, which are kept. Taking off only the touched nets' wires left
+# the old wires in the router's way: 97,000 markers on the lane by the first
+# pass's 80%.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
+    incr touched
   }
 }
-puts "ECO nets to route again: [dict size $touched]"
+puts "ECO: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $out/eco.congestion.rpt
 
 detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
