@@ -23,9 +23,13 @@ set setup_margin 0
 set hold_margin 4
 lassign [worst_slacks] setup_before hold_before
 puts [format "Before ECO: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_before $hold_before]
+# Extraction drops the router's patches from the database in memory, so a
+# clean block passes on as the routed database itself. Saved from memory, the
+# lane lost its patches and sign-off's rule check found 7,669 M2 minimum-area
+# markers.
 if {$setup_before >= 0 && $hold_before >= 0} {
   puts "No ECO needed"
-  save_db eco
+  file copy -force $out/route.odb $out/eco.odb
   exit
 }
 

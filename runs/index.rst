@@ -99,3 +99,30 @@ record beside this file.
      - 
      - 
      - 8,155
+   * - r06
+     - ``fla_stack``
+     - placement (sorter key a cycle ahead)
+     - +13.6
+     - 0
+     - -0.6
+     - 
+     - 
+     - 7,187
+   * - r06
+     - ``fla_stack``
+     - global route (scan order in 2 ps bins)
+     - -41.7
+     - -2,672
+     - -25.2
+     - 0
+     - 
+     - 7,893
+   * - r06
+     - ``fla_lane``
+     - detailed route (memories low, pin rows 80% full)
+     - +4.0
+     - 0
+     - +1.8
+     - 0
+     - 0 router markers
+     - 1,653
