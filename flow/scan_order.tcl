@@ -55,25 +55,6 @@ proc scan_chain_flops {first_net} {
   }
 }
 
-# True where a net leads through buffers that feed nothing else to a scan_out
-# port.
-proc reaches_scan_out {net} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return 1
-    }
-  }
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {[llength $loads] != 1} {
-    return 0
-  }
-  set inst [[lindex $loads 0] getInst]
-  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  reaches_scan_out [[$inst findITerm Y] getNet]
-}
-
 proc order_scan_chains {} {
   set block [ord::get_db_block]
   set arrival [dict create]
@@ -92,24 +73,21 @@ proc order_scan_chains {} {
     }
     set head [[[lindex $flops 0] findITerm SI] getNet]
 
-    # What leads from the last flop to the scan_out port: the port itself or
-    # a buffer that feeds nothing else
-    set tail_net [[[lindex $flops end] findITerm QN] getNet]
-    set tail_loads {}
-    foreach iterm [$tail_net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] &&
-          [reaches_scan_out [[$inst findITerm Y] getNet]]} {
-        lappend tail_loads $iterm
-      }
+    # The scan_out port's own buffer, or the port itself, moves to the new
+    # last flop. Repair may have put a buffer with other loads between the
+    # old last flop and that port buffer, so the buffer is found from the port.
+    set port [$block findBTerm "scan_out\[$bit\]"]
+    set tail $port
+    set driver [[$port getNet] getFirstOutput]
+    if {$driver != "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set tail [[$driver getInst] findITerm A]
     }
-    foreach bterm [$tail_net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        lappend tail_loads $bterm
-      }
+    set source [[$tail getNet] getFirstOutput]
+    while {$source != "NULL" && [regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
+      set source [[[[$source getInst] findITerm A] getNet] getFirstOutput]
     }
-    if {[llength $tail_loads] != 1} {
-      fail "chain of scan_in\[$bit\] does not end on one scan_out path"
+    if {$source == "NULL" || [$source getInst] != [lindex $flops end]} {
+      fail "scan_out\[$bit\] is not fed from the last flop of its chain"
     }
 
     # Bins of falling arrival, chain order inside a bin
@@ -139,7 +117,6 @@ proc order_scan_chains {} {
       set previous [[$flop findITerm QN] getNet]
       incr links
     }
-    set tail [lindex $tail_loads 0]
     $tail disconnect
     $tail connect $previous
     set bins [llength [lsort -unique [lmap entry $binned { lindex $entry 0 }]]]
