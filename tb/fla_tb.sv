@@ -829,6 +829,51 @@ module fla_tb;
       $display("NOTE %0d granted extents waited at pick", board.waits);
       settle();
       account();
+      pool_waiters();
+    endtask
+
+    // After a core reset pools 4 to 10 fill the chip and pool 3, the only pool with a region, is
+    // spilled nearly whole. Stripes of pools 3 to 10 on every lane then wait on its slow refills. A
+    // lane that gets a chunk pops again at once and joins the pool's queue last, so every lane in turn
+    // is the fourth waiting. A fill sent to the wrong lane leaves that lane's pop pending and its
+    // stripes stalled.
+    task pool_waiters();
+      int counts[POOLS];
+      core_reset(60);
+      ports_reopened();
+      board.read_latency_min = 2;
+      board.read_latency_max = 40;
+      board.write_latency_min = 2;
+      board.write_latency_max = 8;
+      set_region(3, 32'h4000_0000 + 32'h0010_0000 * 3, 512);
+      for (int pool = 0; pool < POOLS; pool++) counts[pool] = (pool >= 4 && pool <= 10) ? 560 : 0;
+      counts[3] = 640;
+      fill(counts, 0);
+      wait_idle(20000);
+      wait_axi_quiet(20000);
+      if (board.model.dram_count[3] < 40) begin
+        board.fail($sformatf("only %0d chunks of pool 3 were spilled", board.model.dram_count[3]));
+      end
+
+      board.read_latency_min = 200;
+      board.read_latency_max = 300;
+      for (int lane = 0; lane < LANES; lane++) begin
+        board.longest_wait[lane] = 0;
+        for (int k = 0; k < 64; k++) board.push_stripe(lane, 30, 8, 16'hf807, 0);
+      end
+      wait_idle(20000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (board.longest_wait[lane] < 150) begin
+          board.fail($sformatf("lane %0d never waited for a refill of pool 3, so the case was not reached", lane));
+        end
+      end
+
+      board.read_latency_min = 2;
+      board.read_latency_max = 40;
+      for (int pool = 0; pool < POOLS; pool++) begin
+        if (pool != 3) set_region(pool, 32'h4000_0000 + 32'h0010_0000 * pool, 512);
+      end
+      account();
     endtask
 
     // AXI ERRORS
@@ -885,6 +930,25 @@ module fla_tb;
       wait_axi_quiet(20000);
       board.largest_pool = -1;
       if (board.spill_addresses == spills) board.fail("no spill with pools 4, 5 and 8 above the spill level");
+      account();
+
+      // After a core reset only pools 4 and 8 hold chunks, pool 8 far more. While both await their
+      // write responses nothing can be spilled, and once both are answered pool 8 must go first.
+      core_reset(60);
+      ports_reopened();
+      set_region(4, 32'h4000_0000 + 32'h0010_0000 * 4, 512);
+      set_region(8, 32'h4000_0000 + 32'h0010_0000 * 8, 512);
+      for (int pool = 0; pool < POOLS; pool++) counts[pool] = 0;
+      counts[8] = 3200;
+      counts[4] = 800;
+      spills = board.pool_spills[4];
+      board.largest_pool = 8;
+      fill(counts, 0);
+      wait_idle(20000);
+      wait_axi_quiet(20000);
+      board.largest_pool = -1;
+      if (board.pool_spills[4] == spills) board.fail("pool 4 was not spilled beside pool 8");
+      $display("NOTE %0d spills of pool 4 beside pool 8", board.pool_spills[4] - spills);
       account();
     endtask
 

@@ -58,6 +58,7 @@ module fla_tb_axi (
   logic [31:0] ar_held;
   logic        aw_before;
   logic        ar_before;
+  int          aw_raised;
 
   initial begin
     awready = 1'b0;
@@ -79,6 +80,7 @@ module fla_tb_axi (
     ar_held = '0;
     aw_before = 1'b0;
     ar_before = 1'b0;
+    aw_raised = 0;
   end
 
   function automatic bit pool_listed(ref int pools[$], input int pool);
@@ -135,6 +137,7 @@ module fla_tb_axi (
       w_held = wdata;
       ar_waiting = arvalid && !arready;
       ar_held = araddr;
+      if (awvalid && !aw_before) aw_raised = board.cycle;
       aw_before = awvalid;
       ar_before = arvalid;
 
@@ -148,14 +151,20 @@ module fla_tb_axi (
         item.due = 0;
         item.response = OKAY;
         pool = board.model.region_of(awaddr);
+        // The source is chosen from pool counts a few cycles old, so the address of another pool may
+        // still rise up to 8 cycles after the largest pool's write response, but only if that other pool
+        // had its own response first. Counting from awvalid keeps awready's random delay out.
         if (board.largest_pool >= 0 && pool != board.largest_pool && !board.model.write_out[board.largest_pool] &&
-            board.cycle > board.model.write_answered[board.largest_pool] + 8) begin
-          board.fail($sformatf("spill of pool %0d while pool %0d, with far more chunks on chip, had no spill outstanding",
-                               pool, board.largest_pool));
+            (aw_raised > board.model.write_answered[board.largest_pool] + 8 ||
+             board.model.write_answered[pool] >= board.model.write_answered[board.largest_pool])) begin
+          board.fail($sformatf("spill of pool %0d (last answered in cycle %0d) while pool %0d, with far more chunks on chip, had no spill outstanding since cycle %0d",
+                               pool, board.model.write_answered[pool], board.largest_pool,
+                               board.model.write_answered[board.largest_pool]));
         end
         board.check(board.model.spill_address(awaddr, board.cycle));
         if (board.model.spills_out() > 4) board.fail("more than four spills await their responses");
         board.spill_addresses++;
+        if (pool >= 0) board.pool_spills[pool]++;
         board.axi_outstanding++;
         write_addresses.push_back(item);
       end

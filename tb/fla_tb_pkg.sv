@@ -90,6 +90,7 @@ package fla_tb_pkg;
     int granted_tenant[$];
     int status_log[LANES][$];
     int waits;                          // granted extents answered later than on a hit
+    int longest_wait[LANES];
     int progress;                       // cycle of the last host transfer
     bit axi_flush;                      // power-on reset: the AXI slave drops what it holds
 
@@ -117,6 +118,7 @@ package fla_tb_pkg;
     int axi_old_outstanding;
     int spill_addresses;
     int refill_addresses;
+    int pool_spills[POOLS];
     int largest_pool;                   // pool that must be spilled whenever it is free to, or -1
 
     // ring master
@@ -149,6 +151,7 @@ package fla_tb_pkg;
         host_open_cycle[lane] = NEVER;
         alloc_shown[lane] = 0;
         free_shown[lane] = 0;
+        longest_wait[lane] = 0;
       end
       window_start = NEVER;
       window_end = NEVER;
@@ -176,6 +179,7 @@ package fla_tb_pkg;
       axi_flush = 0;
       for (int pool = 0; pool < POOLS; pool++) begin
         serial[pool] = 1;
+        pool_spills[pool] = 0;
       end
     endfunction
 
@@ -294,6 +298,7 @@ package fla_tb_pkg;
           if (delay > first_latency_max) first_latency_max = delay;
         end
         if (word[37:36] == STATUS_GRANTED && delay > LATENCY) waits++;
+        if (word[37:36] == STATUS_GRANTED && delay > longest_wait[lane]) longest_wait[lane] = delay;
       end
       progress = cycle;
       reason = model.answer(lane, word, seen, cycle);
