@@ -325,7 +325,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   foreach clock_pin $early {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [sta_pin $clock_pin]] \
-      -buffer_name clk_gate_pad -net_name clk_gate_pad
+      -buffer_name clk_gate_pad -net_name clk_gate_pad_net
     incr moves
   }
   if {$moves == 0} {
@@ -364,7 +364,7 @@ lassign [dict get $clock_latency_budget inside SS] low high
 set target [expr {($low + $high) / 2.0}]
 for {set pads 0} {[mean [dict get [sink_latencies] slow]] < $target - 10 && $pads < 8} {incr pads} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port_net -location [list $port_x $port_y] \
-    -buffer_name clk_root_pad -net_name clk_root_pad
+    -buffer_name clk_root_pad -net_name clk_root_pad_net
   detailed_placement
   estimate_parasitics -placement
 }

@@ -11,6 +11,19 @@ global_connect
 check_placement -verbose
 check_supplies 1
 
+# NAMES
+# Yosys refuses a netlist in which a net and an instance share a name, and
+# insert_buffer numbers its buffers and nets from one counter, so such a net
+# takes a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] != "NULL"} {
+    $net rename ${name}_net
+    puts "Net $name renamed, since an instance has its name"
+  }
+}
+
 # FINAL DATABASE AND NETLIST
 # Written before extraction, which drops the router's patches.
 save_db final
