@@ -117,3 +117,4 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 include flow/checks.mk
 include flow/backend.mk
+include flow/top.mk

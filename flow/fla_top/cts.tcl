@@ -1,0 +1,534 @@
+source flow/setup.tcl
+source flow/fla_top/partition_views.tcl
+load_stage place
+
+set block [ord::get_db_block]
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_buffer BUFx12_ASAP7_75t_L
+
+# HELPERS
+proc sta_pin {iterm} {
+  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc microns {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+proc center {box} {
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SCAN ENABLE TREE
+# Case analysis holds scan_en in both modes, so repair leaves it alone, and the
+# port reached all 3,500 flops directly. Its loads get local buffers in two
+# levels, as in the partitions.
+proc group_loads {net_name size} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $size} {
+    return 0
+  }
+  set die [$block getDieArea]
+  set groups [expr {([llength $loads] + $size - 1) / $size}]
+  set bands [expr {max(1, int(sqrt($groups)))}]
+  set band_height [expr {[$die dy] / $bands + 1}]
+  set ordered {}
+  foreach load [lsort -integer -index 1 $loads] {
+    lassign $load x y
+    set band [expr {($y - [$die yMin]) / $band_height}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend ordered [list $band $key {*}$load]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+  set count 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set chunk [lrange $ordered $first [expr {$first + $size - 1}]]
+    set pins [lmap load $chunk { sta_pin [lindex $load 4] }]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $chunk { lindex $load 2 }]] / [llength $chunk]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $chunk { lindex $load 3 }]] / [llength $chunk]}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list [microns $x] [microns $y]] \
+      -buffer_name scan_enable_buffer -net_name scan_enable
+    incr count
+  }
+  return $count
+}
+
+set scan_net [[$block findBTerm scan_en] getNet]
+set first_level [group_loads [$scan_net getName] 24]
+estimate_parasitics -placement
+set second_level [group_loads [$scan_net getName] 16]
+puts "Scan enable buffers: $first_level and $second_level"
+detailed_placement
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS OFF
+# The tree builder would put the partitions and the quota SRAM on one macro
+# tree and balance them against each other, while each needs its own latency
+# from the budget. Their clock pins come off the net here and are driven from
+# the trunk and the register tree afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getName] == "clk"} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
+
+# CLOCK TREES
+# Every clock gate of the top drives about 260 registers, so each gets a tree.
+set clock_roots {clk ring_clk}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
+  -sink_clustering_enable -repair_clock_nets -clk_nets [join $clock_roots " "]
+
+# CLOCK BUFFERS BY HAND
+# Buffers of the trunk, the padding and the macro branches are made here
+# directly, so that each keeps a readable name and its place.
+proc add_buffer {name master location input loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign $location x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# PORT BUFFERS
+# The port's driving cell would otherwise see the whole wire to the root.
+foreach clock {clk ring_clk} {
+  set bterm [$block findBTerm $clock]
+  set port_net [$bterm getNet]
+  lassign [center [[lindex [$bterm getBPins] 0] getBBox]] x y
+  add_buffer ${clock}_port_buffer BUFx24_ASAP7_75t_L [list [expr {$x + 2.0}] $y] $port_net [loads_of $port_net]
+}
+set port_net [[$block findBTerm clk] getNet]
+lassign [center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
+
+# TRUNK
+# The trunk runs from the clk port east, north of the monitor keep-out, down
+# the gap between the keep-out and the stack into the channel, and east along
+# the channel to the last lane. Repeaters stand every 70 um along it, since a
+# BUFx12 takes about 35 ps at SS whatever its wire, and the stack's pin must be
+# reached within 230 ps. Each partition clock pin gets its own driver on the
+# channel side of the pin, fed from the nearest repeater.
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1} {
+  fail "expected the monitor keep-out as the only placement blockage, found [llength $blockages]"
+}
+set monitor_box [[lindex $blockages 0] getBBox]
+set stack [$block findInst u_stack]
+set stack_box [$stack getBBox]
+set lanes [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] == "fla_lane" ? [$inst getName] : [continue]}
+}]]
+set lane_top [microns [[[$block findInst [lindex $lanes 0]] getBBox] yMax]]
+set gap_x [expr {([microns [$monitor_box xMax]] + [microns [$stack_box xMin]]) / 2}]
+set north_y [expr {[microns [$monitor_box yMax]] + 3.0}]
+set channel_y [expr {($lane_top + [microns [$stack_box yMin]]) / 2}]
+
+set drivers {}
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  if {![string match fla_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [microns $x]
+  set y [microns $y]
+  set y [expr {$y < $channel_y ? $y + 2.0 : $y - 2.0}]
+  lappend drivers [list [$inst getName] $iterm $x $y]
+}
+set east_x [tcl::mathfunc::max {*}[lmap driver $drivers { lindex $driver 2 }]]
+
+set corners [list [list [expr {$port_x + 4.0}] $port_y] [list [expr {$port_x + 4.0}] $north_y] \
+  [list $gap_x $north_y] [list $gap_x $channel_y] [list [expr {$east_x - 20.0}] $channel_y]]
+set spacing 70.0
+set repeaters {}
+set input [[[$block findInst clk_port_buffer] findITerm Y] getNet]
+set travelled 0.0
+set next_stop $spacing
+for {set index 1} {$index < [llength $corners]} {incr index} {
+  lassign [lindex $corners [expr {$index - 1}]] x0 y0
+  lassign [lindex $corners $index] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  while {$next_stop <= $travelled + $length + 1e-6} {
+    set fraction [expr {($next_stop - $travelled) / $length}]
+    set location [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    set inst [add_buffer clk_trunk_[llength $repeaters] BUFx12_ASAP7_75t_L $location $input {}]
+    set input [[$inst findITerm Y] getNet]
+    lappend repeaters [list $inst {*}$location]
+    set next_stop [expr {$next_stop + $spacing}]
+  }
+  set travelled [expr {$travelled + $length}]
+}
+set trunk_head [lindex $repeaters 0 0]
+
+# MACRO BRANCHES
+set branch_drivers [dict create]
+foreach driver $drivers {
+  lassign $driver name iterm x y
+  set best ""
+  set best_distance 1e18
+  foreach repeater $repeaters {
+    lassign $repeater inst rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set inst [add_buffer ${name}_clock BUFx24_ASAP7_75t_L [list $x $y] [[$best findITerm Y] getNet] [list $iterm]]
+  dict set branch_drivers $name $inst
+  puts [format "Partition %s clocked by %s at (%.1f, %.1f) from %s" $name [$inst getName] $x $y [$best getName]]
+}
+puts "Trunk repeaters: [llength $repeaters]"
+detailed_placement
+
+# PROPAGATED CLOCKS
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# LATENCY BUDGETS
+# The windows in ps come from each level's SDC, read in a safe interpreter
+# without the rest of the file.
+proc read_budget {path} {
+  set file [open $path]
+  set command ""
+  while {[gets $file line] >= 0} {
+    if {$command == "" && ![regexp {^\s*set\s+clock_latency_budget\s} $line]} {
+      continue
+    }
+    append command $line \n
+    if {[info complete $command]} {
+      break
+    }
+  }
+  close $file
+  if {$command == ""} {
+    fail "$path has no clock_latency_budget"
+  }
+  set reader [interp create -safe]
+  $reader eval $command
+  set budget [$reader eval {set clock_latency_budget}]
+  interp delete $reader
+  return $budget
+}
+
+set budgets [dict create fla_top [dict get [read_budget $::env(SDC_FILE)] own]]
+foreach partition {fla_lane fla_stack} {
+  dict set budgets $partition [dict get [read_budget constraints/$partition.func.sdc] delivered]
+}
+
+proc window_middle {level corner} {
+  lassign [dict get $::budgets $level [dict get {slow SS fast FF} $corner]] low high
+  expr {($low + $high) / 2.0}
+}
+
+# Latency in ps at each corner, midway between early and late arrival.
+proc pin_latency {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk]} {
+    fail "no clk arrival at [get_full_name $pin]"
+  }
+  dict map {corner seconds} [dict get $found clk] { expr {$seconds * 1e12} }
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# The top's own registers, partitions and SRAM left out.
+proc own_latencies {{clock clk}} {
+  set found [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict for {corner seconds} $corners {
+      dict lappend found $corner [expr {$seconds * 1e12}]
+    }
+  }
+  return $found
+}
+
+proc refresh {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# A pad goes between the net and its listed loads.
+set pad_count 0
+proc pad {input loads location {master BUFx4_ASAP7_75t_L}} {
+  global pad_count
+  add_buffer clk_pad_[incr pad_count] $master $location $input $loads
+}
+
+# COMMON PADDING
+# Pads between the clk port and its buffer delay the trunk and the register
+# tree alike, which keeps the path they share long. The partition pin that is
+# nearest its target stops it.
+set tolerance 10.0
+set pad_delay 25.0                       ;# a BUFx4 pad at SS, rounded up
+set pad_location [list [expr {$port_x + 3.0}] $port_y]
+proc partition_room {} {
+  global branch_drivers block
+  set room 1e18
+  dict for {name driver} $branch_drivers {
+    set level [[[$block findInst $name] getMaster] getName]
+    set latency [dict get [pin_latency [sta::find_pin $name/clk]] slow]
+    set room [expr {min($room, [window_middle $level slow] - $latency)}]
+  }
+  return $room
+}
+
+set common 0
+while {[partition_room] > $pad_delay + $tolerance && $common < 16} {
+  pad $port_net [loads_of $port_net] $pad_location
+  refresh
+  incr common
+}
+puts "Common padding: $common buffers"
+
+# REGISTER PADDING
+# The register tree then takes pads of its own, after the port buffer, until
+# the mean of the top's registers reaches the middle of its window at SS. The
+# first drives the wire to the tree's roots and is the strongest.
+set port_buffer_net [[[$block findInst clk_port_buffer] findITerm Y] getNet]
+set register_roots [lmap iterm [loads_of $port_buffer_net] {
+  expr {[$iterm getInst] == $trunk_head ? [continue] : $iterm}
+}]
+set registers 0
+set master BUFx12_ASAP7_75t_L
+while {[window_middle fla_top slow] - [mean [dict get [own_latencies] slow]] > $tolerance && $registers < 16} {
+  set inst [pad $port_buffer_net $register_roots $pad_location $master]
+  set register_roots [list [$inst findITerm A]]
+  set master BUFx4_ASAP7_75t_L
+  refresh
+  incr registers
+}
+puts "Register padding: $registers buffers"
+
+# QUOTA SRAM
+# Its clock pins go to the leaf of the ungated register tree nearest to it, in
+# place of a leaf buffer, so that it sees about the latency of the flops around it.
+proc ungated_leaves {} {
+  set leaves {}
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output != "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match SDF* $master]} {
+        incr flops
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$flops > 0 && $driver != "NULL"} {
+      lappend leaves [list $net [$driver getInst]]
+    }
+  }
+  return $leaves
+}
+
+set sram_pins {}
+foreach iterm $macro_clock_pins {
+  if {[string match fake* [[[$iterm getInst] getMaster] getName]]} {
+    lappend sram_pins $iterm
+  }
+}
+set sram_buffers {}
+if {[llength $sram_pins] > 0} {
+  lassign [[lindex $sram_pins 0] getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf [ungated_leaves] {
+    lassign $leaf net inst
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  set sram [[lindex $sram_pins 0] getInst]
+  set location [list [microns $x] [microns $y]]
+  set inst [add_buffer quota_sram_clock BUFx8_ASAP7_75t_L $location [[$best findITerm A] getNet] $sram_pins]
+  lappend sram_buffers $inst
+  puts "Quota SRAM [$sram getName] clocked by [$inst getName] from the parent of [$best getName]"
+  refresh
+}
+
+# PARTITION AND SRAM PADDING
+# Each branch that is still early gets pads ahead of its own driver, placed at
+# the driver, up to the middle of its window at SS.
+proc pad_branch {driver pin target} {
+  global tolerance
+  set added 0
+  while {$target - [dict get [pin_latency $pin] slow] > $tolerance && $added < 16} {
+    set input [$driver findITerm A]
+    lassign [$driver getLocation] x y
+    set inst [pad [$input getNet] [list $input] [list [microns $x] [microns $y]]]
+    set driver $inst
+    refresh
+    incr added
+  }
+  return $added
+}
+
+# A late branch moves its driver's input one buffer up the tree at a time,
+# the partitions' along the trunk and the SRAM's along the register tree.
+proc move_up {driver pin target pattern} {
+  global tolerance
+  set input [$driver findITerm A]
+  for {set moves 0} {$moves < 3} {incr moves} {
+    set parent [[$input getNet] getFirstOutput]
+    if {[dict get [pin_latency $pin] slow] - $target <= $tolerance || $parent == "NULL" ||
+        ![string match $pattern [[$parent getInst] getName]]} {
+      break
+    }
+    set upper [[[$parent getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    refresh
+  }
+  return $moves
+}
+
+dict for {name driver} $branch_drivers {
+  set partition [[[$block findInst $name] getMaster] getName]
+  set pin [sta::find_pin $name/clk]
+  set moves [move_up $driver $pin [window_middle $partition slow] clk_trunk_*]
+  set added [pad_branch $driver $pin [window_middle $partition slow]]
+  puts "Partition $name: moved up $moves repeaters, $added pads"
+}
+foreach driver $sram_buffers {
+  set pin [sta_pin [lindex $sram_pins 0]]
+  set moves [move_up $driver $pin [mean [dict get [own_latencies] slow]] *]
+  set added [pad_branch $driver $pin [mean [dict get [own_latencies] slow]]]
+  puts "Quota SRAM: moved up $moves levels, $added pads"
+}
+
+# LATENCY REPORT
+proc report_latency {} {
+  global branch_drivers block sram_pins budgets
+  set lines {}
+  foreach corner {slow fast} {
+    set process [dict get {slow SS fast FF} $corner]
+    set values [dict get [own_latencies] $corner]
+    lassign [dict get $budgets fla_top $process] low high
+    set minimum [tcl::mathfunc::min {*}$values]
+    set maximum [tcl::mathfunc::max {*}$values]
+    lappend lines [format "clk %s own registers: min %.1f mean %.1f max %.1f ps over %d, window %s to %s%s" \
+      $corner $minimum [mean $values] $maximum [llength $values] $low $high \
+      [expr {$minimum < $low || $maximum > $high ? " OUTSIDE" : ""}]]
+    set pins [lmap iterm $sram_pins { get_full_name [sta_pin $iterm] }]
+    foreach name [concat [lsort [dict keys $branch_drivers]] $pins] {
+      if {[dict exists $branch_drivers $name]} {
+        set level [[[$block findInst $name] getMaster] getName]
+        set pin [sta::find_pin $name/clk]
+      } else {
+        set level fla_top
+        set pin [sta::find_pin $name]
+      }
+      set latency [dict get [pin_latency $pin] $corner]
+      lassign [dict get $budgets $level $process] low high
+      lappend lines [format "clk %s %s: %.1f ps, window %s to %s%s" $corner [get_full_name $pin] $latency $low $high \
+        [expr {$latency < $low || $latency > $high ? " OUTSIDE" : ""}]]
+    }
+    set values [dict get [own_latencies ring_clk] $corner]
+    lappend lines [format "ring_clk %s registers: min %.1f mean %.1f max %.1f ps over %d" $corner \
+      [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+  foreach line $lines {
+    puts $line
+  }
+  return [join $lines \n]
+}
+
+set latency_report [report_latency]
+
+# PARTITION VIEWS
+set ideal [ideal_views]
+hold_exceptions add $ideal
+
+# TIMING REPAIR
+# Hold keeps a margin for the routed parasitics. The HB delay cells, which the
+# platform bars with the other fractional drives, are freed for it.
+set setup_margin 10
+set hold_margin 8
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_dont_use [get_lib_cells {HB*}]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_supplies 1
+
+save_db cts
+
+# REPORTS
+hold_exceptions remove $ideal
+estimate_parasitics -placement
+set latency_report [report_latency]
+report_clock_skew -setup
+report_clock_skew -hold
+report_stage cts
+set summary [open $out/cts.summary a]
+puts $summary $latency_report
+foreach partition $ideal {
+  puts $summary "$partition view without a clock tree: hold across its boundary not repaired"
+}
+close $summary

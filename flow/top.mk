@@ -1,0 +1,47 @@
+# TOP LEVEL FROM PLACEMENT TO GDS
+# The partitions' views are stamped into every stage, so new views rebuild the
+# top from its clock tree on.
+TOP_VIEWS = $(MACRO_VIEWS_fla_top)
+
+# Rules of one top stage: $(1) the stage, $(2) the stage before, $(3) its scripts.
+define TOP_STAGE_RULES
+build/fla_top/$(1).sha: build/fla_top/$(2).odb $$(TOP_VIEWS) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(SDC_fla_top) $$(call COMMON_SCRIPTS,fla_top) $(3)
+
+build/fla_top/$(1).odb: build/fla_top/$(1).sha
+	$$(call RUN,fla_top) $$(OPENROAD) $$(firstword $(3)) 2>&1 | tee build/fla_top/$(1).log
+endef
+
+# CLOCK TREES, ROUTING AND ECO
+# The clock trees, the global route and the ECO are the top's own. Detailed
+# routing is the partitions'.
+$(eval $(call TOP_STAGE_RULES,cts,place,flow/fla_top/cts.tcl flow/fla_top/partition_views.tcl))
+$(eval $(call TOP_STAGE_RULES,grt,cts,flow/fla_top/global_route.tcl))
+$(eval $(call TOP_STAGE_RULES,route,grt,flow/detail_route.tcl))
+$(eval $(call TOP_STAGE_RULES,eco,route,flow/fla_top/eco.tcl flow/fla_top/partition_views.tcl))
+
+# FILL AND FINAL FILES
+build/fla_top/final.sha: build/fla_top/eco.odb $(TOP_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_fla_top) $(call COMMON_SCRIPTS,fla_top) flow/final.tcl
+
+build/fla_top/final.odb build/fla_top/final.v build/fla_top/final.def build/fla_top/final.spef &: build/fla_top/final.sha
+	$(call RUN,fla_top) $(OPENROAD) flow/final.tcl 2>&1 | tee build/fla_top/final.log
+
+# GDS
+# Each partition's stream is merged once it exists. Until then the partition
+# stays an empty cell and the log says so.
+TOP_PARTITION_GDS = $(wildcard $(foreach level,$(PARTITIONS),build/$(level)/final.gds))
+
+build/fla_top/gds.sha: build/fla_top/final.def FORCE
+	@$(STAMP) $@ $< flow/fla_top/gds.py $(CELL_GDS) $(LEFS_fla_top) $(TOP_PARTITION_GDS)
+
+build/fla_top/final.gds: build/fla_top/gds.sha
+	klayout -zz -r flow/fla_top/gds.py -rd tech=$(KIT_TECH) -rd design=fla_top \
+	  -rd def_file=build/fla_top/final.def -rd out_file=$@ -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd lefs='$(abspath $(CELL_LEFS) $(LEFS_fla_top))' -rd gds_files='$(CELL_GDS)' \
+	  -rd partitions='$(foreach level,$(PARTITIONS),$(level)=build/$(level)/final.gds)' 2>&1 | tee build/fla_top/gds.log
+
+.PHONY: $(foreach stage,$(ROUTE_STAGES) final gds,$(stage)-fla_top)
+$(foreach stage,$(ROUTE_STAGES),$(eval $(stage)-fla_top: build/fla_top/$(stage).odb))
+final-fla_top: build/fla_top/final.odb
+gds-fla_top: build/fla_top/final.gds
