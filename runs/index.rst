@@ -126,3 +126,39 @@ record beside this file.
      - 0
      - 0 router markers
      - 1,653
+   * - r07
+     - ``fla_lane``
+     - GDS, sign-off groups (RTL before the empty fill)
+     - -2.3 (sign-off)
+     - -2.3
+     - +4.0
+     - 0
+     - 0, DRC and LVS clean
+     - 1,653
+   * - r08
+     - ``fla_lane``
+     - GDS, whole sign-off run (empty fill)
+     - +0.4 (sign-off)
+     - 0
+     - +3.0
+     - 0
+     - 0, DRC and LVS clean
+     - 1,709
+   * - r08
+     - ``fla_stack``
+     - placement (empty fill)
+     - +21.9
+     - 0
+     - -0.6
+     - 
+     - 
+     - 7,259
+   * - r08
+     - ``fla_stack``
+     - global route (empty fill)
+     - -33.4
+     - -1,462
+     - -18.0
+     - 0
+     - 
+     - 7,936
