@@ -55,9 +55,10 @@ its pad nets their own name.
 
 ``signoff run signoff/fla_lane.toml`` (whole, ``-j 4``) then passed 27
 checks, every one but ``record``, which needs a first row in
-``runs/signoff.csv``; a run with ``--record`` writes it. ``frozen``,
-``rebuilt``, ``levels``, ``goals`` and ``faults`` have nothing to judge at
-this level and ``antenna`` has no rules in the kit.
+``runs/signoff.csv``. The same run with ``--record`` (``-j 6``) wrote that
+file and ended SIGNOFF PASS with the same 27 checks. ``frozen``, ``rebuilt``,
+``levels``, ``goals`` and ``faults`` have nothing to judge at this level and
+``antenna`` has no rules in the kit.
 
 .. list-table::
    :header-rows: 1

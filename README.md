@@ -48,7 +48,7 @@ every timing and power figure that passes through them is an estimate.
 | starting utilization | lane 54%, stack 52% | 54.2%, 52.0% | r02, r03 |
 | channels between partitions | at most 12 um | 10.8 um lanes, 11.6 um stack | r04 |
 | clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | lane alone: 220.5 ps, skew 21.8 ps; flat not measured | r08, open |
-| sign-off (`signoff run`, every level) | SIGNOFF PASS | not reached | open |
+| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS; stack and top not reached | r08, open |
 
 ## What is closed and what is open
 
@@ -69,18 +69,18 @@ Closed:
   fault (`make check-cases`). On the lane's final database the hold-buffer,
   SLVT and scan-flush checks pass.
 - The lane goes from RTL to GDS with the project's stages, and its whole
-  `signoff run` on this RTL passes 27 checks (run r08): bench, gate-level
-  bench, mutants, coverage, logic equivalence, routing, DRC, LVS, power, IR
-  drop and every timing check.
+  `signoff run signoff/fla_lane.toml` on this RTL ends SIGNOFF PASS with 27
+  checks passed (run r08): bench, gate-level bench, mutants, coverage, logic
+  equivalence, routing, DRC, LVS, power, IR drop and every timing check. Its
+  figures are recorded in `runs/signoff.csv`, written by that run's
+  `--record`.
 
 Open (see `signoff/pending` and `runs/index.rst`):
 
-- The design is not signed off. No level has a whole `signoff run` on the
-  final RTL.
-- The lane's whole sign-off run on this RTL (r08) passes every check but
-  `record`, whose first row in `runs/signoff.csv` is written by a run with
-  `--record`. Its setup passes by only 0.4 ps at SS, and its database after
-  the clock tree was lost, so `make` rebuilds it from the tree on.
+- The design is not signed off: the stack and the top have no whole
+  `signoff run` yet.
+- The lane's setup passes sign-off by only 0.4 ps at SS, and its database
+  after the clock tree was lost, so `make` rebuilds it from the tree on.
 - The stack reaches global route on this RTL at -33.4 ps (TNS -1,462 ps) with
   no overflow (r08). Its misses run from the pop register's pool into the pop
   queues. Its detailed route is slow: a first attempt on the RTL before the
