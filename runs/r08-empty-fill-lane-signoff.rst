@@ -21,7 +21,9 @@ The lane was built again from synthesis on this RTL (commit 9d967db, flow of
 6fdb321 for the final stage). Its tree stage ran with the scan order of commit
 c793207, before the fix for a repair buffer at a chain's end, which does not
 touch the lane's chains. Its database after the tree was lost when a rerun of
-that stage was stopped, so ``make`` builds the lane again from the tree on.
+that stage was stopped, so the ECO, final, GDS and view stages were run with
+their scripts outside ``make``, and ``make`` builds the lane again from the
+tree on.
 
 .. list-table::
    :header-rows: 1
