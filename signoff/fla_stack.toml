@@ -29,6 +29,14 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# PORT BENCH
+# The top's lanes keep at most one pop of a pool pending and return runs of one or two chunks, so some
+# rules of the lane ports are only reached by driving the stack alone.
+[[extra_bench]]
+top = "fla_stack_tb"
+files = ["tb/fla_stack_tb.sv"]
+plusargs = ["+test=pops", "+test=runs"]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
