@@ -853,7 +853,12 @@ address, returns error responses on request and keeps answering through a core
 reset. Where the order is free the bench checks properties: the pools of a
 stripe are distinct and not excluded, no pointer is handed out twice, and all
 pointers are accounted for at the end. The partitions are tested where they
-stand in the top's bench. The workload run prints the rate and latency figures over a
+stand in the top's bench. The stack also has a bench of its own for the lane
+port rules that the top's lanes never exercise: a pop in the first cycle
+after reset, the pop skid entry, round robin over dry pools, the bank-group
+choice for every pool, and runs of more than two chunks. It checks against a
+list model of each pool and counts toward the mutant and coverage figures,
+but not at a release. The workload run prints the rate and latency figures over a
 steady window. *Dolerite-FLA design review* names the run that covers each
 finding.
 
