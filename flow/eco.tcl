@@ -14,6 +14,14 @@ puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
 puts $script "write_spef $out/route.spef"
 close $script
 exec openroad -no_init -threads 4 -exit $extract_script > $out/eco.extract.log 2>@1
+
+# Nets that the repair builds or changes are timed on estimates, which start
+# the resizer's own bookkeeping. Without them the new nets fell back to wire-load
+# models, and a new buffer sized for no wire drove 63.3 fF on the stack's
+# worst path (run r10). The estimates take M2's resistance, since the routed
+# stack read 130 ps worse than its placement estimate.
+set_wire_rc -signal -layer M2
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/route.spef
 }
@@ -39,8 +47,59 @@ unset_case_analysis [get_ports scan_en]
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set_case_analysis 0 [get_ports scan_en]
 puts "Before ECO: $electrical_before slew and capacitance misses"
+
+# SPREAD CLOCK GATES
+# A gate without a tree of its own drives its registers itself, and the
+# stack's link-table entries place their nine registers beside their bits'
+# read trees, up to 57.5 by 54.0 um apart. Such a net carried 38.7 fF of wire,
+# and its registers saw 215.4 ps of slew at TT (run r10). A gate whose
+# registers do not fit one box of clone_span gets a clone for each further
+# group, on the gate's own clock, enable and test enable, so that the branch
+# keeps a gate's latency. Cloned at the tree stage, before routing, the same
+# groups cost 146 ps at global route (r10), so this is done on the routed block.
+set clone_span [ord::microns_to_dbu 20.0]
+set block [ord::get_db_block]
+set spread_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[llength $sinks] > 17} {
+    continue
+  }
+  set groups {}
+  set sinks [lsort -integer -index 0 $sinks]
+  while {[llength $sinks] > 0} {
+    lassign [lindex $sinks 0] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink x y
+      if {$x - $seed_x <= $clone_span && abs($y - $seed_y) <= $clone_span} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend groups $group
+    set sinks $rest
+  }
+  if {[llength $groups] > 1} {
+    lappend spread_gates [list $inst $groups]
+  }
+}
+puts "Before ECO: [llength $spread_gates] clock gates with registers beyond one box"
+
 # A clean block passes on as the routed database itself.
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $electrical_before == 0} {
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $electrical_before == 0 &&
+    [llength $spread_gates] == 0} {
   puts "No ECO needed"
   file copy -force $out/route.odb $out/eco.odb
   exit
@@ -70,15 +129,73 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# GATE CLONES
+# The group nearest the gate stays on it, so that the gate itself keeps its place.
+set clones 0
+set changed_nets {}
+foreach entry $spread_gates {
+  lassign $entry inst groups
+  lassign [$inst getLocation] gate_x gate_y
+  set centres {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+    lappend centres [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y $group]
+  }
+  set centres [lrange [lsort -integer -index 0 $centres] 1 end]
+  set gated [[$inst findITerm GCLK] getNet]
+  lappend changed_nets $gated
+  foreach pin {CLK ENA SE} {
+    lappend changed_nets [[$inst findITerm $pin] getNet]
+  }
+  set index 0
+  foreach centre $centres {
+    lassign $centre distance x y group
+    incr index
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    lappend changed_nets $net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "ECO: $clones gate clones"
+global_connect
+
+# Edits in odb leave the resizer's parasitics stale (EST-0104), so every net
+# is estimated again and the extracted ones read back, and the nets that the
+# clones changed keep their estimates.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $out/route.spef
+}
+foreach net [lsort -unique $changed_nets] {
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+lassign [worst_slacks] setup_clones hold_clones
+puts [format "After clones: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_clones $hold_clones]
+
 # REPAIR
-global_route -start_incremental
 if {$electrical_before > 0} {
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
 }
+# The repair aims past the margin, since the estimates of the nets it changes
+# read better than their routes will.
 if {$setup_before < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin [expr {$setup_margin + 15}] -repair_tns 100
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
@@ -103,12 +220,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "ECO: [llength $locked] cells held in place"
-global_route -end_incremental -congestion_report_file $out/eco.congestion.rpt
 
 # Only the wires of nets whose pins changed, moved or lost their cell are
-# taken off and routed again. The incremental global route ends first, since
-# it would otherwise route every net again one at a time (on the stack it had
-# not ended after 30 minutes).
+# taken off and routed again.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -125,6 +239,16 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "ECO: $touched nets to route again"
+
+# GUIDES
+# The whole block is routed globally again, with the global route stage's
+# settings, and the detailed router keeps the wires that stayed. An
+# incremental global route served a few hundred repaired nets, but with the
+# gate clones its end had not finished after 30 minutes, and inside it the
+# rebuffering of repair_timing stopped on a pin that an earlier edit had added
+# (GRT-0703).
+set_global_routing_layer_adjustment $signal_layers 0.15
+global_route -congestion_iterations 100 -congestion_report_file $out/eco.congestion.rpt -allow_congestion
 
 # The router can stop on a pin without an access point (DRT-1231) among wires
 # that stayed. Every wire then comes off, and the block is routed again on the
