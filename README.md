@@ -40,8 +40,8 @@ is an estimate.
 | frees a cycle, four lanes | at least 4000 a kilocycle | 4000 | bench `+test=workload` |
 | first allocate response on a hit | at most 10 cycles | 10 | bench `+test=workload` |
 | rate while pools refill from DRAM | (no limit) | 770 allocations, 622 frees a kilocycle, 148 refill reads in 1,500 cycles | bench `+test=workload` |
-| bench runs | all pass | 11 of 11 | `signoff --only bench`, every level |
-| mutants caught | 26 of 30, 14 of 20 in control | lane 29/30 and 20/20, stack 28/30 and 15/20, top 30/30 and 18/20 | r09 |
+| bench runs | all pass | 11 of 11 at every level, and the stack's two port-bench runs | `signoff --only bench`, every level; stack port bench r11 |
+| mutants caught | 26 of 30, 14 of 20 in control | lane 29/30 and 20/20, stack 29/30 and 19/20 with its port bench (28/30 and 15/20 at a release, where an extra bench does not count), top 30/30 and 18/20 | r09; stack r11 |
 | coverage | 90% of lines and branches | pass at every level; stack 99.2% of lines, 99.1% of branches | CI on 75e83b8, r09 |
 | setup WNS in `func` at SS after placement | at least -56 ps (5% of 1.111 ns) | lane +37.3 ps, stack +19.3 ps, top +178.2 ps | r09, r09, r04 |
 | lane sign-off timing, routed | setup and hold at least 0 | setup +9.4 ps at SS, hold +6.0 ps at FF | r10 |
@@ -134,20 +134,19 @@ Open (see `signoff/pending` and `runs/index.rst`):
   the lanes is not checked.
 - Flat timing across the hierarchy, and the hold buffers of the stack and the
   top, are not measured on routed databases (`signoff/pending`).
-- Mutants that survive without a test, each for a stated reason:
-  - stack 4, a lost reset of a spill search register that reloads from a reset
-    register every cycle;
-  - stack 16, pops held off while a run's next chunk waits, which only delays
-    a pop by a cycle;
-  - stack 90, the order of empty answers among dry pools;
-  - stack 92 and 96, the pop input skid, which never fills from the top
-    because a lane keeps at most one pop of a pool pending;
-  - stack 93, a run counter path that only runs of more than two chunks use;
-  - stack 109, the phase of the key refresh counter;
-  - lane 4, the reset value of a register read only with its valid;
+- Mutants that survive without a test, each for a stated reason (stack 16,
+  90, 92, 93 and 96 are caught by the stack's port bench since r11):
+  - stack 4, a lost reset of the spill search register, which reloads every
+    cycle from a value that is zero after the first reset edge, while every
+    spill request and pool count is reset, so no output changes;
+  - stack 109, the phase of the key refresh counter, which changes which two
+    pools get a fresh key in a cycle but not the rate or the key age that the
+    specification fixes;
+  - lane 4, the reset value of the pop pool register, which differs only
+    before the first pop, while its valid is low;
   - top 101, the order of pools among a lane's returns, which the interface
     leaves free;
-  - top 105, idle bank reads that no output uses.
+  - top 105, idle bank reads whose data no register loads.
 - The bench's dry-pool step relies on one lane's pop reaching the stack after
   the pool's mark has fallen, which the bench cannot see at the ports, so a
   timing change could leave it unreached without a failure.
