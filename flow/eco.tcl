@@ -186,6 +186,36 @@ foreach net [lsort -unique $changed_nets] {
 lassign [worst_slacks] setup_clones hold_clones
 puts [format "After clones: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_clones $hold_clones]
 
+# GUIDES
+# The repair follows the global route of each net that it rebuffers, and
+# stops on a pin that the route does not reach (GRT-0703), so the clones'
+# nets need guides first. The global router counts the routed wires as
+# blockages, and routing the ECO's 3,930 touched nets among them had not
+# ended after an hour on the stack. A session of its own routes a copy
+# without wires, as the global route stage does, and its guides are read
+# here. The detailed router keeps the wires that stay.
+proc route_guides {name} {
+  global out
+  write_db $out/eco.$name.odb
+  set script [open $out/eco.$name.tcl w]
+  puts $script "source flow/setup.tcl"
+  puts $script "read_db $out/eco.$name.odb"
+  puts $script "prepare_design"
+  puts $script "foreach net \[\[ord::get_db_block\] getNets\] {"
+  puts $script "  if {\[\$net getWire\] != \"NULL\"} { odb::dbWire_destroy \[\$net getWire\] }"
+  puts $script "}"
+  puts $script "set_global_routing_layer_adjustment \$signal_layers 0.15"
+  puts $script "global_route -congestion_iterations 100 -congestion_report_file $out/eco.$name.congestion.rpt -guide_file $out/eco.$name.guide"
+  close $script
+  exec openroad -no_init -threads 4 -exit $out/eco.$name.tcl > $out/eco.$name.log 2>@1
+  read_guides $out/eco.$name.guide
+  file delete $out/eco.$name.odb
+}
+if {$clones > 0} {
+  route_guides clones
+}
+global_route -start_incremental
+
 # REPAIR
 if {$electrical_before > 0} {
   unset_case_analysis [get_ports scan_en]
@@ -221,6 +251,12 @@ foreach inst $locked {
 }
 puts "ECO: [llength $locked] cells held in place"
 
+# The incremental route ends on guides read from a file with GRT-0265, so
+# after clones the guides come from a session of their own once more.
+if {$clones == 0} {
+  global_route -end_incremental
+}
+
 # Only the wires of nets whose pins changed, moved or lost their cell are
 # taken off and routed again.
 set touched 0
@@ -239,16 +275,9 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "ECO: $touched nets to route again"
-
-# GUIDES
-# The whole block is routed globally again, with the global route stage's
-# settings, and the detailed router keeps the wires that stayed. An
-# incremental global route served a few hundred repaired nets, but with the
-# gate clones its end had not finished after 30 minutes, and inside it the
-# rebuffering of repair_timing stopped on a pin that an earlier edit had added
-# (GRT-0703).
-set_global_routing_layer_adjustment $signal_layers 0.15
-global_route -congestion_iterations 100 -congestion_report_file $out/eco.congestion.rpt -allow_congestion
+if {$clones > 0} {
+  route_guides touched
+}
 
 # The router can stop on a pin without an access point (DRT-1231) among wires
 # that stayed. Every wire then comes off, and the block is routed again on the
