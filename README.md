@@ -66,9 +66,11 @@ Closed:
 - RTL of every unit at full size with `POOLS` = 16, frozen at eb6d5b0 (r09).
 - The self-checking testbench: all eleven runs pass at every level, and the
   workload run meets the throughput and latency goals. It builds in under a
-  minute. Mutants and coverage run in CI (`.ci/run`), which passed all 17 of
-  its steps in a fresh clone of commit 75e83b8; the commits after it change
-  only the README, the run records, their pictures and `signoff/pending`.
+  minute. The stack also has a port bench of its own (two runs). Mutants and
+  coverage run in CI (`.ci/run`), which passed all 17 of its steps in a fresh
+  clone of commit 72bafb4 with an empty HOME (1,148 s for the stack's flow
+  step); the commits after it change the top's global route script, the
+  README, the run records, their pictures and `signoff/pending`.
 - The project's own checks (`make checks`), each seen failing on its planted
   fault (`make check-cases`). On the lane's final database the hold-buffer,
   SLVT, utilization, scan-flush and four-state checks pass (r10).
@@ -85,46 +87,51 @@ Open (see `signoff/pending` and `runs/index.rst`):
 
 - The design is not signed off: the stack and the top have no whole
   `signoff run` after an ECO yet.
-- The stack was built again on the flow of r10 (commit d98b77d). It reached
-  global route at -1.6 ps (TNS -2.8 ps) with no overflow, and detailed route
-  at zero markers in twelve passes (3 h 01 min with eight threads). Routed,
-  the flow read setup at -106.5 ps and hold at -27.4 ps. The ECO stage
-  repaired both to +5.3 and +3.4 ps in its reading and routed its 600 touched
-  nets again to zero markers, after which the flow read hold at +4.7 ps but
-  setup at -216.8 ps: the repair had timed its new nets on wire-load models,
-  and a new buffer on the link table's read path drives 63.3 fF (r10). The
-  ECO must time new nets on estimated wires. The stack's views and sign-off
-  after the ECO have not been run.
-- On the stack's routed database before the ECO, `signoff run --only
-  clocks,electrical` (r10) no longer finds the scan-enable tree, which the
-  tree stage's repair now buffers. Electrical still fails on 242 logic pins
-  over 320 ps at SS (worst 501 ps), which the ECO's repair_design addresses,
-  and one pin 0.01 fF over its capacitance limit. Clocks fail on the link
-  table's clock slew at TT (215.4 ps against 60 ps on 3,496 of 9,175 register
-  clock pins). Routing those nets as clock nets on M4 to M6 was not enough,
-  since an entry's nine registers sit beside their bits' read trees, up to
-  57.5 by 54.0 um apart, and one gate's net carries 38.7 fF of wire.
-- Cloning each small clock gate for every 20 um group of its registers
-  (commit 14d5b57) brought the estimated TT clock slew under 60 ps at the tree
-  stage (1,198 clones, median gated net 78.8 to 15.9 um), but the stack's
-  global route then read -147.5 ps of setup and -66.6 ps of hold, since the
-  clones lengthened the link table's read nets (r10). Commit f54ede2 takes
-  them out again. The link table's clock slew needs a fix that placement sees
-  before the read trees are placed.
-- The ECO stage now locks unchanged cells, routes again only the nets whose
-  pins changed or moved (68 on the lane, against 7,933 with a free
-  legalizer), and also runs on slew and load misses and on slack under 5 ps
-  of setup or 6 ps of hold. Each of its route passes still visits the whole
-  block, so on the lane it took about 75 minutes (r10).
+- The stack's routed database is that of r10 (flow of commit d98b77d: global
+  route -1.6 ps with no overflow, detailed route at zero markers in twelve
+  passes, 3 h 01 min with eight threads). Routed, the flow reads setup at
+  -106.5 ps and hold at -27.4 ps. Its r10 ECO timed new nets on wire-load
+  models and ended at -216.8 ps of setup; that ECO's database is not used.
+- On that routed database, `signoff run --only clocks,electrical` (r10)
+  fails electrical on 242 logic pins over 320 ps at SS (worst 501 ps) and one
+  pin 0.01 fF over its capacitance limit, and clocks on the link table's
+  clock slew at TT (215.4 ps against 60 ps on 3,496 of 9,175 register clock
+  pins). An entry's nine registers sit beside their bits' read trees, up to
+  57.5 by 54.0 um apart, so one gate's net carries 38.7 fF of wire. Cloning
+  the gates at the tree stage cost 146 ps at global route (r10).
+- The ECO stage (commits 412cf5d and 72bafb4, run r11) now estimates every
+  net before it reads the extracted SPEF, so that the nets the repair changes
+  are timed on estimated wires, aims the setup repair 15 ps past its margin,
+  and clones each small clock gate for every further 20 um group of its
+  registers on the routed block. On the r10 stack it made 1,198 clones and
+  repaired setup to +20.1 ps in its reading, with 136 buffers for 66 slew and
+  load misses and 414 hold buffers (one scan input left at -21.8 ps). The
+  3,930 nets that it touched, all in the link table's region, gave the
+  detailed router 68,049 markers at 60% of its first pass, and the run was
+  killed for memory beside the top's route. The stack has no database after
+  an ECO, no views from one and no whole sign-off after one. Whether that
+  reroute converges is not known; the fix may have to move into placement
+  (see r11).
+- The ECO stage locks unchanged cells and routes again only the nets whose
+  pins changed or moved, and runs on slew and load misses, on slack under
+  5 ps of setup or 6 ps of hold, and on spread clock gates. Each of its route
+  passes still visits the whole block. Its global guides come from an
+  incremental route, or after clones from a global route of a copy without
+  wires in a session of its own, since the router counts routed wires as
+  blockages.
 - The top reached zero overflow at global route in scratch runs on estimated
   views (r10), once M6 over the lanes is counted whole: the global router had
   halved it because VIA67 is wider than 0.8 of M6's pitch and the lanes'
-  abstracts block M5. The other default vias are marked `OR_DEFAULT` for
-  that, and that the detailed router's vias stay the same is reasoned, not
-  tested. Its own registers and every partition pin sat inside their latency
-  windows at global route (setup +32.7 ps, hold -25.6 ps, estimates). The
-  first pass of its detailed route left 32,159 markers and was stopped, for a
-  cause not yet found. The top has no GDS.
+  abstracts block M5. Its detailed route does not converge yet (r11). Most
+  markers lay among the registers of the channel under the stack, whose rows
+  are 55 to 75% full, under about 200 bus nets on M2 and 220 on M4. A 15%
+  reserve on M2 and M3 and a free site beside every cell (commit b48d3b2) took
+  the markers from 22,080 to 9,925 after two passes, 7,585 of them still in
+  the channel, mostly on M4; the run was stopped. That global route puts lane
+  3's clock pin at 324.4 ps at SS (window 255 to 305 ps) and the top's own
+  registers up to 569.2 ps (window up to 560 ps), estimates. The strip under
+  the lanes has about 600 free tracks that the global router does not reach.
+  The top has no GDS and no sign-off run.
 - The top's tree script repeats helper procedures of the partitions' tree
   script (`sta_pin`, `ungated_leaves`, `mean`, `group_loads`, the scan-enable
   tree), its global route and GDS scripts repeat the partitions' with other
