@@ -243,3 +243,21 @@ record beside this file.
      - 0
      - 
      - 
+   * - r11
+     - ``fla_stack``
+     - ECO on the r10 route: 1,198 gate clones and repair (flow's reading before reroute); reroute not finished
+     - +20.1
+     - 
+     - -21.8
+     - 
+     - 68,049 at 60% of the first pass
+     - 
+   * - r11
+     - ``fla_top``
+     - detailed route, two passes (M2 and M3 reserved, cells a site apart, estimated views)
+     - -14.2
+     - 
+     - -34.4
+     - 0
+     - 9,925
+     - 
