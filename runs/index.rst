@@ -261,3 +261,12 @@ record beside this file.
      - 0
      - 9,925
      - 
+   * - r11
+     - ``fla_lane``
+     - sign-off after the ECO of 72bafb4 (SIGNOFF PASS)
+     - +15.6
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 1,712.3

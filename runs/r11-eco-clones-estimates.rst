@@ -194,3 +194,55 @@ the lanes has about 600 free tracks that the global router does not reach;
 route guides through it, or M6 tracks freed over the lanes (each of the 740
 lane power-via stacks leaves a 0.44 um M6 pad), are the next candidates. No
 top GDS and no top sign-off run exist.
+
+Lane
+----
+
+The lane's ECO ran again from its r10 route on the flow of commit 72bafb4
+(no spread gates, so its incremental route of d98b77d). A first run was lost:
+the ECO script was edited while the run sourced it, and OpenROAD reads a
+script as it goes, so the run ended on a line of the new file and make
+deleted its database. The second run read setup at +3.5 ps before the ECO,
+repaired it by three Vt swaps, rerouted 74 nets to zero markers, and read
++18.1 ps of setup and +5.1 ps of hold after extraction. Its final files,
+GDS and views were written again, and ``signoff run signoff/fla_lane.toml
+--record`` on commit 32d5b6b ended SIGNOFF PASS with 27 checks passed.
+
+.. list-table:: Lane sign-off
+   :header-rows: 1
+
+   * - figure
+     - r10 (352d69a)
+     - r11 (32d5b6b)
+   * - setup at SS
+     - +9.4 ps
+     - +15.6 ps
+   * - hold at FF
+     - +6.0 ps
+     - +5.1 ps
+   * - port register skew at SS
+     - 12.2 ps
+     - 12.3 ps
+   * - clock slew at TT
+     - 24.8 ps
+     - 24.8 ps
+   * - IR drop, VDD and VSS
+     - 0.32%, 0.35%
+     - 0.32%, 0.35%
+   * - power at TT (workload)
+     - 20.23 mW
+     - 20.23 mW
+
+The project's checks on the new final database: hold buffers 7.27% of cell
+area, SLVT 9.6% of cells, starting utilization 54.6%, scan flush passes. The
+lane's hold of 5.1 ps lies within the 4 to 6 ps by which flat timing read
+hold inside a block worse, so flat timing must confirm it.
+
+Not run
+-------
+
+- The stack's ECO to the end, its final files, views and sign-off.
+- The top's detailed route to zero markers, its GDS and sign-off, and a run
+  that separates the padding's effect on the clock latencies from the longer
+  clock wires.
+- Flat timing on routed databases.

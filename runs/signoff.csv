@@ -13,10 +13,10 @@ fla_lane,core_area_um2,3499.2
 fla_lane,die_area_um2,3760.47
 fla_lane,excepted_endpoints,0
 fla_lane,exceptions,2
-fla_lane,hold_slack_ns,0.005961
+fla_lane,hold_slack_ns,0.005082
 fla_lane,period_ns,1.111
-fla_lane,power_mw,20.2343
-fla_lane,setup_slack_ns,0.009396
+fla_lane,power_mw,20.2342
+fla_lane,setup_slack_ns,0.015606
 fla_lane,synth_cells,9732
 fla_lane,timed_endpoints,10030
-fla_lane,wire_length_um,64016.5
+fla_lane,wire_length_um,64016.4

@@ -15,22 +15,29 @@ register ring, 17 SRAMs in all.
 
 ![Stack after routing](runs/img/fla_stack_route.png)
 
+![Top after two detailed-route passes, markers in cyan](runs/img/fla_top_route_markers.png)
+
 The top after its clock tree (run r09, a scratch run on the stack's view from
 global route): lanes 0 to 3 along the south edge, the stack partition north of
 lanes 1 to 3 and 11.7 um east of the monitor keep-out (red) above lane 1, the
 quota SRAM in the top's own region to the west. Below it, the routed lane of
-run r10, with its two memories low so that the band under the top's pins on the
-north edge is 17.2 um tall, and the routed stack of run r10 before its ECO,
-its eight banks in two columns at each end and the logic between them.
+run r11, with its two memories low so that the band under the top's pins on the
+north edge is 17.2 um tall, and the routed stack of run r10 before any ECO,
+its eight banks in two columns at each end and the logic between them. Last,
+the top after two passes of its detailed route (r11, scratch, estimated
+views), with the 9,925 markers left in cyan, most of them in the channel
+under the stack.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst`. RTL freeze stands at
 commit eb6d5b0 (run r09): from there an RTL change needs a reason from a
-report, a review finding or a failing test. The bench is that of commit
-b93bf67. The lane's layout figures are from its whole sign-off run on commit
-352d69a (run r10), the stack's from its build on the flow of commit d98b77d
-(r10), and the top's from scratch runs on estimated views (r10). The SRAMs have typical-only Liberty views (derated 10% in
+report, a review finding or a failing test. The top's bench is that of commit
+b93bf67, the stack's port bench that of 8c627cf. The lane's layout figures
+are from its whole sign-off run on commit 32d5b6b (run r11, ECO of the flow of
+72bafb4 on the r10 route), the stack's from its build on the flow of commit
+d98b77d (r10) and its ECO run of r11, and the top's from scratch runs on
+estimated views (r10, r11). The SRAMs have typical-only Liberty views (derated 10% in
 the constraints), so every timing and power figure that passes through them
 is an estimate.
 
@@ -44,17 +51,17 @@ is an estimate.
 | mutants caught | 26 of 30, 14 of 20 in control | lane 29/30 and 20/20, stack 29/30 and 19/20 with its port bench (28/30 and 15/20 at a release, where an extra bench does not count), top 30/30 and 18/20 | r09; stack r11 |
 | coverage | 90% of lines and branches | pass at every level; stack 99.2% of lines, 99.1% of branches | CI on 75e83b8, r09 |
 | setup WNS in `func` at SS after placement | at least -56 ps (5% of 1.111 ns) | lane +37.3 ps, stack +19.3 ps, top +178.2 ps | r09, r09, r04 |
-| lane sign-off timing, routed | setup and hold at least 0 | setup +9.4 ps at SS, hold +6.0 ps at FF | r10 |
-| lane routing, DRC, LVS | clean | clean (0 router markers, kit deck and LVS pass) | r10 |
-| lane power and static IR drop | drop at most 0.5% | 20.23 mW, 0.35% | r10 |
+| lane sign-off timing, routed | setup and hold at least 0 | setup +15.6 ps at SS, hold +5.1 ps at FF | r11 |
+| lane routing, DRC, LVS | clean | clean (0 router markers, kit deck and LVS pass) | r11 |
+| lane power and static IR drop | drop at most 0.5% | 20.23 mW, 0.35% | r11 |
 | stack setup WNS at global route | | -1.6 ps (TNS -2.8 ps), no overflow | r10 |
-| top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | at most 301.5, 245.9, 464.6 to 550.4 ps at global route (estimates on scratch views) | r10, open |
-| hold buffers under 10% of cell area | | lane 7.27% (final), stack 5.68% (routed, before the ECO), top 5.73% (tree, scratch, r09) | r10; stack and top final open |
-| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.7% (routed) | r10 |
+| top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | at most 301.5, 245.9, 464.6 to 550.4 ps at global route (r10); with the r11 reserve and padding lane 3 at 324.4 ps and own flops up to 569.2 ps (estimates on scratch views) | r10, r11, open |
+| hold buffers under 10% of cell area | | lane 7.27% (final), stack 5.68% (routed, before an ECO), top 5.73% (tree, scratch, r09) | r11, r10; stack and top final open |
+| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.7% (routed) | r11, r10 |
 | starting utilization | lane 54%, stack 52% | 54.6%, 52.4% | r10 |
 | channels between partitions | at most 12 um | 10.8 um lanes, 11.6 um stack | r04 |
-| clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | lane alone: port register skew 12.2 ps; flat not measured | r10, open |
-| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS (r10); stack: whole run before its ECO fails slack, electrical, clocks (r09), and clocks and electrical still fail on the r10 route; top not reached | r10, open |
+| clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | lane alone: port register skew 12.3 ps; flat not measured | r11, open |
+| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS (r11); stack: whole run before its ECO fails slack, electrical, clocks (r09), and clocks and electrical still fail on the r10 route; its r11 ECO did not finish its reroute; top not routed | r11, open |
 
 ## What is closed and what is open
 
@@ -73,12 +80,14 @@ Closed:
   README, the run records, their pictures and `signoff/pending`.
 - The project's own checks (`make checks`), each seen failing on its planted
   fault (`make check-cases`). On the lane's final database the hold-buffer,
-  SLVT, utilization, scan-flush and four-state checks pass (r10).
+  SLVT, utilization and scan-flush checks pass (r11), and the four-state
+  check passes (r10).
 - The lane goes from RTL to GDS with the project's stages, and its whole
-  `signoff run signoff/fla_lane.toml --record` on commit 352d69a ends SIGNOFF
-  PASS with 27 checks passed (run r10), with 9.4 ps of setup and 6.0 ps of
-  hold, above the 4 to 6 ps by which hold inside a block reads worse in flat
-  timing. `runs/signoff.csv` holds that run's figures.
+  `signoff run signoff/fla_lane.toml --record` on commit 32d5b6b ends SIGNOFF
+  PASS with 27 checks passed (run r11, its ECO run again on the flow of
+  72bafb4), with 15.6 ps of setup and 5.1 ps of hold. The hold is within the
+  4 to 6 ps by which hold inside a block reads worse in flat timing, so the
+  flat timing must confirm it. `runs/signoff.csv` holds that run's figures.
 - `make handoff-fla_lane` (and `fla_stack`) builds a partition's GDS, LEF,
   Liberty at each corner, netlist, SPEF and SDC. `make signoff` builds every
   level and runs each level's whole sign-off and every project check.
