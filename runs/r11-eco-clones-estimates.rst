@@ -119,6 +119,12 @@ with the top's detailed route (18.7 GB) and the lane's ECO on the machine at
 the same time. The stack has no database after this ECO, and its sign-off
 after the ECO was not run. The markers were not classified.
 
+A second run of the same ECO, with the machine otherwise idle, ended the
+router's first pass at 124,624 markers after 37.4 minutes (peak 25.4 GB),
+nearly three times the 43,722 of the stack's whole first route in r10. That
+run was left going when this record was written, and its later passes are not
+part of it.
+
 The clones, the hold buffers and the repaired nets all sit in the link
 table's region, which the placement already packs tightest, so the reroute
 there is large. The next attempt should put the fix where the placement sees

@@ -117,10 +117,11 @@ Open (see `signoff/pending` and `runs/index.rst`):
   load misses and 414 hold buffers (one scan input left at -21.8 ps). The
   3,930 nets that it touched, all in the link table's region, gave the
   detailed router 68,049 markers at 60% of its first pass, and the run was
-  killed for memory beside the top's route. The stack has no database after
-  an ECO, no views from one and no whole sign-off after one. Whether that
-  reroute converges is not known; the fix may have to move into placement
-  (see r11).
+  killed for memory beside the top's route. A second run ended its first
+  pass at 124,624 markers after 37.4 minutes (peak 25.4 GB), nearly three
+  times the 43,722 of the stack's whole first route, so the clones must move
+  into placement (see r11). The stack has no database after an ECO, no views
+  from one and no whole sign-off after one.
 - The ECO stage locks unchanged cells and routes again only the nets whose
   pins changed or moved, and runs on slew and load misses, on slack under
   5 ps of setup or 6 ps of hold, and on spread clock gates. Each of its route
