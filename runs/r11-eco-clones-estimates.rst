@@ -119,7 +119,7 @@ with the top's detailed route (18.7 GB) and the lane's ECO on the machine at
 the same time. The stack has no database after this ECO, and its sign-off
 after the ECO was not run. The markers were not classified.
 
-A second run of the same ECO, with the machine otherwise idle, ended the
+A second run of the same ECO, with no other route on the machine, ended the
 router's first pass at 124,624 markers after 37.4 minutes (peak 25.4 GB),
 nearly three times the 43,722 of the stack's whole first route in r10. That
 run was left going when this record was written, and its later passes are not
