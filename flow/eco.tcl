@@ -48,58 +48,8 @@ set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacit
 set_case_analysis 0 [get_ports scan_en]
 puts "Before ECO: $electrical_before slew and capacitance misses"
 
-# SPREAD CLOCK GATES
-# A gate without a tree of its own drives its registers itself, and the
-# stack's link-table entries place their nine registers beside their bits'
-# read trees, up to 57.5 by 54.0 um apart. Such a net carried 38.7 fF of wire,
-# and its registers saw 215.4 ps of slew at TT (run r10). A gate whose
-# registers do not fit one box of clone_span gets a clone for each further
-# group, on the gate's own clock, enable and test enable, so that the branch
-# keeps a gate's latency. Cloned at the tree stage, before routing, the same
-# groups cost 146 ps at global route (r10), so this is done on the routed block.
-set clone_span [ord::microns_to_dbu 20.0]
-set block [ord::get_db_block]
-set spread_gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $x $y $iterm]
-    }
-  }
-  if {[llength $sinks] > 17} {
-    continue
-  }
-  set groups {}
-  set sinks [lsort -integer -index 0 $sinks]
-  while {[llength $sinks] > 0} {
-    lassign [lindex $sinks 0] seed_x seed_y
-    set group {}
-    set rest {}
-    foreach sink $sinks {
-      lassign $sink x y
-      if {$x - $seed_x <= $clone_span && abs($y - $seed_y) <= $clone_span} {
-        lappend group $sink
-      } else {
-        lappend rest $sink
-      }
-    }
-    lappend groups $group
-    set sinks $rest
-  }
-  if {[llength $groups] > 1} {
-    lappend spread_gates [list $inst $groups]
-  }
-}
-puts "Before ECO: [llength $spread_gates] clock gates with registers beyond one box"
-
 # A clean block passes on as the routed database itself.
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $electrical_before == 0 &&
-    [llength $spread_gates] == 0} {
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $electrical_before == 0} {
   puts "No ECO needed"
   file copy -force $out/route.odb $out/eco.odb
   exit
@@ -129,91 +79,9 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# GATE CLONES
-# The group nearest the gate stays on it, so that the gate itself keeps its place.
-set clones 0
-set changed_nets {}
-foreach entry $spread_gates {
-  lassign $entry inst groups
-  lassign [$inst getLocation] gate_x gate_y
-  set centres {}
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
-    lappend centres [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y $group]
-  }
-  set centres [lrange [lsort -integer -index 0 $centres] 1 end]
-  set gated [[$inst findITerm GCLK] getNet]
-  lappend changed_nets $gated
-  foreach pin {CLK ENA SE} {
-    lappend changed_nets [[$inst findITerm $pin] getNet]
-  }
-  set index 0
-  foreach centre $centres {
-    lassign $centre distance x y group
-    incr index
-    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$index"]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    lappend changed_nets $net
-    foreach sink $group {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    incr clones
-  }
-}
-puts "ECO: $clones gate clones"
-global_connect
-
-# Edits in odb leave the resizer's parasitics stale (EST-0104), so every net
-# is estimated again and the extracted ones read back, and the nets that the
-# clones changed keep their estimates.
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $out/route.spef
-}
-foreach net [lsort -unique $changed_nets] {
-  est::estimate_parasitic_net [sta::find_net [$net getName]]
-}
-lassign [worst_slacks] setup_clones hold_clones
-puts [format "After clones: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_clones $hold_clones]
-
-# GUIDES
-# The repair follows the global route of each net that it rebuffers, and
-# stops on a pin that the route does not reach (GRT-0703), so the clones'
-# nets need guides first. The global router counts the routed wires as
-# blockages, and routing the ECO's 3,930 touched nets among them had not
-# ended after an hour on the stack. A session of its own routes a copy
-# without wires, as the global route stage does, and its guides are read
-# here. The detailed router keeps the wires that stay.
-proc route_guides {name} {
-  global out
-  write_db $out/eco.$name.odb
-  set script [open $out/eco.$name.tcl w]
-  puts $script "source flow/setup.tcl"
-  puts $script "read_db $out/eco.$name.odb"
-  puts $script "prepare_design"
-  puts $script "foreach net \[\[ord::get_db_block\] getNets\] {"
-  puts $script "  if {\[\$net getWire\] != \"NULL\"} { odb::dbWire_destroy \[\$net getWire\] }"
-  puts $script "}"
-  puts $script "set_global_routing_layer_adjustment \$signal_layers 0.15"
-  puts $script "global_route -congestion_iterations 100 -congestion_report_file $out/eco.$name.congestion.rpt -guide_file $out/eco.$name.guide"
-  close $script
-  exec openroad -no_init -threads 4 -exit $out/eco.$name.tcl > $out/eco.$name.log 2>@1
-  read_guides $out/eco.$name.guide
-  file delete $out/eco.$name.odb
-}
-if {$clones > 0} {
-  route_guides clones
-}
+# INCREMENTAL ROUTE
+# The repair rebuffers along each net's global route, and on a routed block
+# it stopped with a segfault without an incremental route (run r11).
 global_route -start_incremental
 
 # REPAIR
@@ -229,6 +97,38 @@ if {$setup_before < $setup_margin} {
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# HOLD LEFTOVERS
+# The hold repair can give up on a few endpoints (RSZ-0064): on the stack in
+# run r11 one scan input stayed at -21.8 ps. Each endpoint still under the
+# margin gets a delay cell ahead of its pin, if its setup slack can take it,
+# and the rounds repeat on what is left.
+set leftovers 0
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.5}]]
+  if {$ends == {}} {
+    break
+  }
+  # Path ends go stale once the netlist changes, so names are taken first.
+  set pins [lmap end $ends { get_full_name [$end pin] }]
+  foreach name $pins {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_margin + 40} {
+      puts [format "Hold leftover %s: setup slack %.1f ps leaves no room" $name $setup]
+      continue
+    }
+    incr leftovers
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [get_pins $name] \
+      -buffer_name hold_leftover$leftovers -net_name hold_leftover_net$leftovers
+    foreach changed [list $net hold_leftover_net$leftovers] {
+      est::estimate_parasitic_net [sta::find_net $changed]
+    }
+  }
+}
+puts "ECO: $leftovers delay cells on hold leftovers"
 set_dont_use [get_lib_cells {HB*}]
 
 # LEGALIZE
@@ -251,11 +151,7 @@ foreach inst $locked {
 }
 puts "ECO: [llength $locked] cells held in place"
 
-# The incremental route ends on guides read from a file with GRT-0265, so
-# after clones the guides come from a session of their own once more.
-if {$clones == 0} {
-  global_route -end_incremental
-}
+global_route -end_incremental
 
 # Only the wires of nets whose pins changed, moved or lost their cell are
 # taken off and routed again.
@@ -275,9 +171,6 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "ECO: $touched nets to route again"
-if {$clones > 0} {
-  route_guides touched
-}
 
 # The router can stop on a pin without an access point (DRT-1231) among wires
 # that stayed. Every wire then comes off, and the block is routed again on the

@@ -10,6 +10,20 @@ if {[info exists place_routability] && $place_routability} {
 }
 global_placement -timing_driven -density $place_density {*}$place_options
 
+# SPLIT CLOCK GATES
+# A level that sets split_gate_span splits its spread small clock gates here
+# (flow/clones.tcl), ahead of the repairs and the legalization of the place
+# stage. An incremental global placement would skip the copies, since they are
+# placed (GPL-0156). No level sets it yet: on the stack the split met the clock
+# slew estimate at TT but took global route from -1.6 to -124.0 ps of setup
+# (run r12).
+if {[info exists split_gate_span]} {
+  source flow/clones.tcl
+  if {[split_spread_gates $split_gate_span 17] > 0} {
+    global_connect
+  }
+}
+
 # SCAN CHAINS
 source flow/stitch.tcl
 
