@@ -79,9 +79,33 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# INCREMENTAL ROUTE
-# The repair rebuffers along each net's global route, and on a routed block
-# it stopped with a segfault without an incremental route (run r11).
+# GUIDES
+# The repair rebuffers along each net's global route. On a routed block it
+# segfaulted without an incremental route (run r11), and it stopped with
+# GRT-0703 on pins that the routed block's own guides do not reach (r12). The
+# global router also counts routed wires as blockages, so a session of its own
+# routes a copy without wires, as the global route stage does, and its guides
+# are read here. An incremental route then ends on those guides with GRT-0265,
+# so the touched nets get their guides the same way after the repair. The
+# detailed router keeps the wires that stay.
+proc route_guides {name} {
+  global out
+  write_db $out/eco.$name.odb
+  set script [open $out/eco.$name.tcl w]
+  puts $script "source flow/setup.tcl"
+  puts $script "read_db $out/eco.$name.odb"
+  puts $script "prepare_design"
+  puts $script "foreach net \[\[ord::get_db_block\] getNets\] {"
+  puts $script "  if {\[\$net getWire\] != \"NULL\"} { odb::dbWire_destroy \[\$net getWire\] }"
+  puts $script "}"
+  puts $script "set_global_routing_layer_adjustment \$signal_layers 0.15"
+  puts $script "global_route -congestion_iterations 100 -congestion_report_file $out/eco.$name.congestion.rpt -guide_file $out/eco.$name.guide"
+  close $script
+  exec openroad -no_init -threads 4 -exit $out/eco.$name.tcl > $out/eco.$name.log 2>@1
+  read_guides $out/eco.$name.guide
+  file delete $out/eco.$name.odb
+}
+route_guides repair
 global_route -start_incremental
 
 # REPAIR
@@ -151,8 +175,6 @@ foreach inst $locked {
 }
 puts "ECO: [llength $locked] cells held in place"
 
-global_route -end_incremental
-
 # Only the wires of nets whose pins changed, moved or lost their cell are
 # taken off and routed again.
 set touched 0
@@ -171,6 +193,7 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "ECO: $touched nets to route again"
+route_guides touched
 
 # The router can stop on a pin without an access point (DRT-1231) among wires
 # that stayed. Every wire then comes off, and the block is routed again on the
