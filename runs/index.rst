@@ -270,3 +270,30 @@ record beside this file.
      - 
      - 0
      - 1,712.3
+   * - r12
+     - ``fla_stack``
+     - global route with the gate split after global placement (1,202 copies, not enabled)
+     - -124.0
+     - -10,589.4
+     - -112.0
+     - 0
+     - 
+     - 8,455.3
+   * - r12
+     - ``fla_stack``
+     - the same tree stage routed globally with clock nets on M2 to M5 (scratch)
+     - -67.6
+     - -4,840.1
+     - -98.6
+     - 0
+     - 
+     - 8,455.3
+   * - r12
+     - ``fla_stack``
+     - ECO on the r10 route (guides from a wire-free copy), final database, flow's reading
+     - -42.2
+     - -1,978.2
+     - +5.4
+     - 
+     - 0
+     - 8,011.8
