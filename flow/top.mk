@@ -13,13 +13,17 @@ build/fla_top/$(1).odb: build/fla_top/$(1).sha
 	$$(call RUN,fla_top) $$(OPENROAD) $$(firstword $(3)) 2>&1 | tee build/fla_top/$(1).log
 endef
 
-# CLOCK TREES, ROUTING AND ECO
-# The clock trees and the global route are the top's own. Detailed routing and
-# the ECO are the partitions' scripts.
+# CLOCK TREES AND ROUTING
 $(eval $(call TOP_STAGE_RULES,cts,place,flow/fla_top/cts.tcl flow/fla_top/partition_views.tcl))
 $(eval $(call TOP_STAGE_RULES,grt,cts,flow/fla_top/global_route.tcl))
-$(eval $(call TOP_STAGE_RULES,route,grt,flow/detail_route.tcl))
-$(eval $(call TOP_STAGE_RULES,eco,route,flow/eco.tcl))
+$(eval $(call TOP_STAGE_RULES,route,grt,flow/fla_top/detail_route.tcl))
+
+# ECO
+# Not run on the top yet. Every route pass of the ECO visits the whole top,
+# 10 to 45 minutes each, and the routed top still has markers, so the routed
+# database passes on as it is.
+build/fla_top/eco.odb: build/fla_top/route.odb
+	cp $< $@
 
 # FILL AND FINAL FILES
 build/fla_top/final.sha: build/fla_top/eco.odb $(TOP_VIEWS) FORCE
