@@ -297,3 +297,30 @@ record beside this file.
      - 
      - 0
      - 8,011.8
+   * - r12
+     - ``fla_stack``
+     - whole sign-off after the ECO (SIGNOFF FAIL: electrical; slack and clocks open)
+     - -42.2
+     - -1,978.2
+     - -7.6 (at SS)
+     - 
+     - 0
+     - 8,011.8
+   * - r12
+     - ``fla_top``
+     - detailed route, five passes, GDS and whole sign-off (strip repeaters, channel reserve, estimated views, no ECO; SIGNOFF FAIL)
+     - +10.6
+     - 
+     - -45.5
+     - 6
+     - 1,379
+     - 
+   * - r12
+     - all
+     - flat timing on routed databases (top from the scratch route)
+     - -42.2
+     - -1,978.2
+     - -27.4
+     - 
+     - 
+     - 

@@ -145,6 +145,150 @@ area (4,042 hold buffers and 568 delay cells, 468.7 of 8,011.8 um2), SLVT
 7.8% of cells, starting utilization 52.4%, and the scan flush passes on all
 ten chains.
 
+Top route, GDS and sign-off
+---------------------------
+
+These are scratch runs on estimated views: the lane's signed-off r11 views and
+stream, the stack's views from its tree stage (with a typical view added for
+sign-off) and the stack's r10 stream. No figure here holds for the final views.
+
+The w4 latency misses came from the clock trunk, not from the padding: the
+padding moved clock cells 2.9 um at most, while the trunk net
+``clk_trunk_2_net`` detoured through the full channel and grew from 118 to
+186 um. The global route now relieves the channel in two ways:
+
+- A buffer in the strip under the lanes at the middle of each two-pin channel
+  net of at least 60 um with at least 150 ps of setup slack, at most 500 over
+  any point of the strip (736 buffers). These nets are pieces of the fill and
+  return buses, with 350 to 800 ps of slack. The path through the strip is
+  then as short as the one through the channel, so the router takes
+  whichever is free.
+- A further reserve (M2 0.25, M3 0.2, M4 0.15) in the channel under the stack
+  and north of the keep-out, except over the west end of lane 2 (x 157 to
+  173 um), where the router could not do without those tracks.
+
+.. list-table:: Top global route variants (scratch)
+   :header-rows: 1
+
+   * - variant
+     - overflow
+     - result
+   * - s1: 570 strip buffers
+     - 0
+     - 
+   * - s2: reserve 0.35, 0.3, 0.3
+     - 245 gcells
+     - stopped
+   * - s3: reserve 0.25, 0.2, 0.15
+     - 31 gcells after 30 rounds
+     - stopped
+   * - s4: 736 strip buffers, s3's reserve, not over lane 2's west end
+     - 6 gcells, accepted
+     - setup -3.1 ps, hold -30.5 ps, every latency window met (estimates)
+
+At s4, the own registers read 461.0 to 535.8 ps at SS (window 460 to 560),
+lane 3's clock pin 299.8 ps (window 255 to 305) and 198.9 ps at FF (153 to
+213). The detailed route of s4 ran five passes (5 threads, 1 h 58 min, peak
+18.2 GB):
+
+.. list-table:: Top detailed-route markers
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - w4 (r11)
+     - 20,572
+     - 9,925
+     - 
+     - 
+     - 
+   * - s4
+     - 14,405
+     - 3,902
+     - 3,474
+     - 1,548
+     - 1,379
+
+Of the 1,379 markers left, 1,304 lie in the channel at x 160 to 180 um, the
+stretch without the further reserve, and 63 on lane 2's north edge below it.
+The route was still converging when it stopped. No ECO ran on the top: the
+routed database went on to fill, final files and the GDS (238 MB).
+
+After extraction two windows that global route met are missed again: the own
+registers start at 417.1 ps at SS (42.9 ps early) and lane 3's clock pin reads
+312.9 ps at SS and 213.2 ps at FF (7.9 and 0.2 ps late).
+
+``signoff run signoff/fla_top.toml`` (whole, both modes, on these views) ends
+SIGNOFF FAIL with 18 checks passed and one that could not judge:
+
+.. list-table:: Top sign-off, scratch, estimated views
+   :header-rows: 1
+
+   * - check
+     - result
+   * - passed
+     - lock, design, bench, coverage (99.7% of lines, 99.3% of branches), mutants (100%, 90% in control), gatesim, size, equiv, rtl, placement, grid, parasitics, corners, power (93.73 mW), clocks (latency 458.7 ps, skew 88.8 ps, port skew 27.6 ps, TT clock slew 37.1 ps), sdc, exceptions, goals
+   * - slack
+     - setup +10.6 ps at SS in func; hold -36.0 ps at SS, -41.3 ps at TT and -45.5 ps at FF (944 endpoints at FF), ports into partition pins (``axi_rvalid`` to ``u_stack/axi_rvalid``), since no ECO repaired hold after routing
+   * - electrical
+     - 295 pins over the slew limit at SS, worst ``scan_enable_buffer5668/A`` at 1.625 ns on the ``scan_en`` port's net
+   * - routing
+     - 1,362 router markers and 390 shorts, nearly all at x 160 to 180 um
+   * - drc
+     - 217 markers in 149 of 741 sampled windows
+   * - lvs
+     - 57 shorts, one of them VDD to VSS, one between ``scan_en`` and a strip buffer's net
+   * - ir
+     - drop 2.77% on VDD and 2.63% on VSS at lane 3, against 2.5%
+   * - macros
+     - 9 differences between the lane LEF that the floorplan read (10:12) and the current one
+   * - structure, crossings, constrained
+     - the stack's 69 constant AXI outputs, which the tree-stage view of the stack gives no timing arcs
+   * - levels
+     - no run of the stack's own judged the r10 stream
+   * - record
+     - cannot judge: ``runs/signoff.csv`` has no row for the top
+
+Flat timing on routed databases
+-------------------------------
+
+``scripts/flat_timing.sh`` ran once on routed databases: the lane's final
+database and sign-off parasitics of r11, the stack's of this run, and the
+scratch top above, whose own parasitics come from its scratch sign-off run.
+The stack's view inside the top's route was its tree-stage view, but flat
+timing reads every level's own netlist and parasitics, so its figures hold
+for this combination of databases.
+
+.. list-table:: Flat timing, r12
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup, worst (TNS)
+     - -42.2 ps (-1,978.2 ps), the stack's own
+     - +216.8 ps
+   * - hold, worst (TNS)
+     - -4.2 ps (-6.6 ps), ``axi_rresp[1]`` into the stack
+     - -27.4 ps (-11,182.6 ps), fill data into lane 3
+   * - clock insertion, latest of 21,458 sinks (595 ps)
+     - 617.3 ps, a link-table register
+     - 
+   * - skew (100 ps)
+     - 164.8 ps (423.2 to 587.9)
+     - 133.5 ps (259.1 to 392.6)
+   * - windows missed
+     - own registers from 423.2 ps, lane 3 delivered 316.5 ps, stack inside 253.9 to 333.9 ps
+     - own registers from 259.1 ps, lane 3 delivered 215.3 ps, lanes inside from 122.5 ps (window from 123), stack inside 157.4 to 219.8 ps
+
+The shift mode gives the same misses with hold at -11.3 ps at SS and -27.4 ps
+at FF. The link table's late clocks (its gated nets, see above) set both the
+insertion and the skew.
+
 Not run
 -------
 
@@ -153,4 +297,6 @@ Not run
 - The lane's ECO on the current ECO script: the lane's signed-off database
   comes from the script of commit 72bafb4, which took its guides from the
   incremental route and had no hold-leftover step.
-- Flat timing on routed databases.
+- The top's ECO, its route to zero markers (the stretch at x 157 to 173 um
+  needs strip buffers for the nets that cross it, or the registers moved out
+  of it), and its build and sign-off on the partitions' final views.

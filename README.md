@@ -13,20 +13,21 @@ register ring, 17 SRAMs in all.
 
 ![Lane after routing](runs/img/fla_lane_final.png)
 
-![Stack after routing](runs/img/fla_stack_route.png)
+![Stack after its ECO](runs/img/fla_stack_final.png)
 
-![Top after two detailed-route passes, markers in cyan](runs/img/fla_top_route_markers.png)
+![Top after five detailed-route passes, markers in cyan](runs/img/fla_top_route_final.png)
 
 The top after its clock tree (run r09, a scratch run on the stack's view from
 global route): lanes 0 to 3 along the south edge, the stack partition north of
 lanes 1 to 3 and 11.7 um east of the monitor keep-out (red) above lane 1, the
 quota SRAM in the top's own region to the west. Below it, the routed lane of
 run r11, with its two memories low so that the band under the top's pins on the
-north edge is 17.2 um tall, and the routed stack of run r10 before any ECO,
-its eight banks in two columns at each end and the logic between them. Last,
-the top after two passes of its detailed route (r11, scratch, estimated
-views), with the 9,925 markers left in cyan, most of them in the channel
-under the stack.
+north edge is 17.2 um tall, and the stack's final database of run r12 (its
+r10 route after the ECO), its eight banks in two columns at each end and the
+logic between them. Last,
+the top after five passes of its detailed route (r12, scratch, estimated
+views), with the 1,379 markers left in cyan, nearly all of them in the
+channel between the stack's west end and lane 2.
 
 ## Targets and results
 
@@ -35,9 +36,9 @@ commit eb6d5b0 (run r09): from there an RTL change needs a reason from a
 report, a review finding or a failing test. The top's bench is that of commit
 b93bf67, the stack's port bench that of 8c627cf. The lane's layout figures
 are from its whole sign-off run on commit 32d5b6b (run r11, ECO of the flow of
-72bafb4 on the r10 route), the stack's from its build on the flow of commit
-d98b77d (r10) and its ECO run of r11, and the top's from scratch runs on
-estimated views (r10, r11). The SRAMs have typical-only Liberty views (derated 10% in
+72bafb4 on the r10 route), the stack's from its whole sign-off run on commit
+7acfc90 (run r12, the ECO of that commit on the r10 route of commit d98b77d),
+and the top's from scratch runs on estimated views (r10 to r12). The SRAMs have typical-only Liberty views (derated 10% in
 the constraints), so every timing and power figure that passes through them
 is an estimate.
 
@@ -55,13 +56,14 @@ is an estimate.
 | lane routing, DRC, LVS | clean | clean (0 router markers, kit deck and LVS pass) | r11 |
 | lane power and static IR drop | drop at most 0.5% | 20.23 mW, 0.35% | r11 |
 | stack setup WNS at global route | | -1.6 ps (TNS -2.8 ps), no overflow | r10 |
-| top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | at most 301.5, 245.9, 464.6 to 550.4 ps at global route (r10); with the r11 reserve and padding lane 3 at 324.4 ps and own flops up to 569.2 ps (estimates on scratch views) | r10, r11, open |
-| hold buffers under 10% of cell area | | lane 7.27% (final), stack 5.68% (routed, before an ECO), top 5.73% (tree, scratch, r09) | r11, r10; stack and top final open |
-| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.7% (routed) | r11, r10 |
+| stack sign-off timing, routed | setup and hold at least 0 | setup -42.2 ps at SS (80 endpoints), hold -7.6 ps at SS (2 scan inputs), hold at FF met | r12, open |
+| top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | met at global route (r12: lanes at most 299.8 ps, own flops 461.0 to 535.8 ps); extracted after routing, own flops from 417.1 ps and lane 3 at 312.9 ps (estimates on scratch views) | r12, open |
+| hold buffers under 10% of cell area | | lane 7.27% (final), stack 5.85% (final), top 5.73% (tree, scratch, r09) | r11, r12; top final open |
+| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final) | r11, r12 |
 | starting utilization | lane 54%, stack 52% | 54.6%, 52.4% | r10 |
 | channels between partitions | at most 12 um | 10.8 um lanes, 11.6 um stack | r04 |
-| clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | lane alone: port register skew 12.3 ps; flat not measured | r11, open |
-| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS (r11); stack: whole run before its ECO fails slack, electrical, clocks (r09), and clocks and electrical still fail on the r10 route; its r11 ECO did not finish its reroute; top not routed | r11, open |
+| clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | flat timing on routed databases (top a scratch route): insertion 617.3 ps at SS, skew 164.8 ps at SS and 133.5 ps at FF; lane alone: port register skew 12.3 ps | r12, r11, open |
+| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS (r11); stack: whole run after its ECO ends SIGNOFF FAIL with 24 checks passed (lvs, drc, routing, ir, power at 81.6 mW among them), electrical failed on 22 slew pins and slack and clocks open; top (scratch, estimated views, no ECO): SIGNOFF FAIL with 18 checks passed, among them clocks, power and bench, and slack (hold -45.5 ps at FF), electrical, routing, drc, lvs and ir failed | r11, r12, open |
 
 ## What is closed and what is open
 
@@ -94,54 +96,63 @@ Closed:
 
 Open (see `signoff/pending` and `runs/index.rst`):
 
-- The design is not signed off: the stack and the top have no whole
-  `signoff run` after an ECO yet.
+- The design is not signed off: the stack's whole `signoff run` after its
+  ECO fails (below), and the top has no sign-off run on the partitions' final
+  views.
 - The stack's routed database is that of r10 (flow of commit d98b77d: global
   route -1.6 ps with no overflow, detailed route at zero markers in twelve
-  passes, 3 h 01 min with eight threads). Routed, the flow reads setup at
-  -106.5 ps and hold at -27.4 ps. Its r10 ECO timed new nets on wire-load
-  models and ended at -216.8 ps of setup; that ECO's database is not used.
-- On that routed database, `signoff run --only clocks,electrical` (r10)
-  fails electrical on 242 logic pins over 320 ps at SS (worst 501 ps) and one
-  pin 0.01 fF over its capacitance limit, and clocks on the link table's
-  clock slew at TT (215.4 ps against 60 ps on 3,496 of 9,175 register clock
-  pins). An entry's nine registers sit beside their bits' read trees, up to
-  57.5 by 54.0 um apart, so one gate's net carries 38.7 fF of wire. Cloning
-  the gates at the tree stage cost 146 ps at global route (r10).
-- The ECO stage (commits 412cf5d and 72bafb4, run r11) now estimates every
-  net before it reads the extracted SPEF, so that the nets the repair changes
-  are timed on estimated wires, aims the setup repair 15 ps past its margin,
-  and clones each small clock gate for every further 20 um group of its
-  registers on the routed block. On the r10 stack it made 1,198 clones and
-  repaired setup to +20.1 ps in its reading, with 136 buffers for 66 slew and
-  load misses and 414 hold buffers (one scan input left at -21.8 ps). The
-  3,930 nets that it touched, all in the link table's region, gave the
-  detailed router 68,049 markers at 60% of its first pass, and the run was
-  killed for memory beside the top's route. A second run ended its first
-  pass at 124,624 markers after 37.4 minutes (peak 25.4 GB), nearly three
-  times the 43,722 of the stack's whole first route, so the clones must move
-  into placement (see r11). The stack has no database after an ECO, no views
-  from one and no whole sign-off after one.
+  passes, 3 h 01 min with eight threads), whose stages are unchanged in the
+  current flow. The ECO of commit 7acfc90 (r12) repaired it in its own reading
+  to +20.1 ps of setup with 27 slew buffers and 149 hold buffers, and rerouted
+  491 nets to zero markers in eleven passes (1 h 30 min). Its whole
+  `signoff run --record` on 7acfc90 ends SIGNOFF FAIL with 24 checks passed,
+  lvs, drc, routing, ir and power among them:
+  - slack: setup -42.2 ps at SS on 80 endpoints, the fetch register's read of
+    the link table into the pools' next slots, of which 41 ps is clock skew
+    between the two registers; hold -7.6 ps at SS on two scan inputs fed from
+    `scan_in[2]`, since the flow repairs hold at FF only;
+  - clocks: clock slew at TT of 218.3 ps against 60 ps on 3,491 of 9,175
+    register clock pins, the link table's. An entry's nine registers sit
+    beside their bits' read trees, up to 57.5 by 54.0 um apart, so one gate's
+    net carries 38.7 fF of wire (r10);
+  - electrical: 22 pins over the 320 ps slew limit at SS, worst 384 ps on the
+    inputs of 30 port buffers that one tie cell drives along 75 um of the
+    north edge.
+- Splitting the small clock gates fixes the clock slew estimate wherever it is
+  done, but costs timing: at the tree stage 146 ps at global route (r10), on
+  the routed block a reroute that did not converge (r11), and after global
+  placement (commit 93db3f1, not enabled) -124.0 ps of setup and -112.0 ps of
+  hold at global route against -1.6 and -24.1 ps (r12). With clock nets
+  allowed on M2 to M5 that global route read -67.6 ps, so the clock layers
+  explain about half of the loss. The next candidates are trees under the
+  gates with their branches balanced, or enable flops in place of the
+  per-entry gates (after freeze, with the r10 to r12 reports as the reason).
 - The ECO stage locks unchanged cells and routes again only the nets whose
-  pins changed or moved, and runs on slew and load misses, on slack under
-  5 ps of setup or 6 ps of hold, and on spread clock gates. Each of its route
-  passes still visits the whole block. Its global guides come from an
-  incremental route, or after clones from a global route of a copy without
-  wires in a session of its own, since the router counts routed wires as
-  blockages.
-- The top reached zero overflow at global route in scratch runs on estimated
-  views (r10), once M6 over the lanes is counted whole: the global router had
-  halved it because VIA67 is wider than 0.8 of M6's pitch and the lanes'
-  abstracts block M5. Its detailed route does not converge yet (r11). Most
-  markers lay among the registers of the channel under the stack, whose rows
-  are 55 to 75% full, under about 200 bus nets on M2 and 220 on M4. A 15%
-  reserve on M2 and M3 and a free site beside every cell (commit b48d3b2) took
-  the markers from 22,080 to 9,925 after two passes, 7,585 of them still in
-  the channel, mostly on M4; the run was stopped. That global route puts lane
-  3's clock pin at 324.4 ps at SS (window 255 to 305 ps) and the top's own
-  registers up to 569.2 ps (window up to 560 ps), estimates. The strip under
-  the lanes has about 600 free tracks that the global router does not reach.
-  The top has no GDS and no sign-off run.
+  pins changed or moved, and runs on slew and load misses and on slack under
+  5 ps of setup or 6 ps of hold. Its global guides come from a global route of
+  a copy without wires in a session of its own, since the router counts routed
+  wires as blockages and the routed block's own guides stopped the repair with
+  GRT-0703 (r12). Its repair still reads 62 ps better than the routed result
+  on the stack. The lane's signed-off database comes from the ECO script of
+  commit 72bafb4 (incremental guides, no hold-leftover step); the lane has not
+  been run through the current script.
+- The top has been routed, streamed and signed off only in scratch runs on
+  estimated views (r12: the lane's r11 views, the stack's tree-stage views and
+  its r10 stream). A buffer in the strip under the lanes for each long
+  two-pin channel net with slack to spare (736) and a further reserve in the
+  channel under the stack (commit 4b1f77a) brought every latency window back
+  at global route and the markers to 1,379 after five passes, 1,304 of them
+  in the channel between the stack's west end and lane 2, which keeps no
+  further reserve. The committed route stops after five passes, and the top
+  has no ECO stage yet: its routed database goes on to fill unchanged. The
+  whole `signoff run` of that scratch top ends SIGNOFF FAIL with 18 checks
+  passed. It misses hold by up to 45.5 ps at FF on ports into partition pins
+  (no ECO), has 295 slew misses on the `scan_en` port's net, 1,362 router
+  markers with 390 shorts and 57 LVS shorts (one between VDD and VSS) in
+  that channel, 217 DRC markers in the sampled windows, 2.77% of IR drop at
+  lane 3 against 2.5%, and 9 differences between the lane LEF that the
+  floorplan read and the current one. After extraction the own registers'
+  clock starts 42.9 ps before its window and lane 3's pin is 7.9 ps late.
 - The top's tree script repeats helper procedures of the partitions' tree
   script (`sta_pin`, `ungated_leaves`, `mean`, `group_loads`, the scan-enable
   tree), its global route and GDS scripts repeat the partitions' with other
@@ -149,8 +160,14 @@ Open (see `signoff/pending` and `runs/index.rst`):
 - The top's M8 and M9 mesh (1.6 um straps every 12.96 um) does not yet follow
   the bump map of the specification, and the drop through the six-row vias to
   the lanes is not checked.
-- Flat timing across the hierarchy, and the hold buffers of the stack and the
-  top, are not measured on routed databases (`signoff/pending`).
+- Flat timing across the hierarchy ran once on routed databases (r12: the
+  lane of r11, the stack of r12 and the scratch top on estimated views). It
+  misses in both modes at both corners: clock insertion 617.3 ps at SS against
+  595 ps at a link-table register, skew 164.8 ps at SS and 133.5 ps at FF
+  against 100 ps, hold down to -27.4 ps at FF on paths into the lanes and the
+  stack, and the latency windows of the top's own registers, lane 3's pin and
+  the stack's inside. The hold buffers of the top are not measured on a
+  routed database.
 - Mutants that survive without a test, each for a stated reason (stack 16,
   90, 92, 93 and 96 are caught by the stack's port bench since r11):
   - stack 4, a lost reset of the spill search register, which reloads every
