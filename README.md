@@ -57,6 +57,7 @@ is an estimate.
 | lane power and static IR drop | drop at most 0.5% | 20.23 mW, 0.35% | r11 |
 | stack setup WNS at global route | | -1.6 ps (TNS -2.8 ps), no overflow | r10 |
 | stack sign-off timing, routed | setup and hold at least 0 | setup -42.2 ps at SS (80 endpoints), hold -7.6 ps at SS (2 scan inputs), hold at FF met | r12, open |
+| stack routing, DRC, LVS, IR | clean | 0 router markers after the ECO, drc (53 sampled windows), lvs and ir pass; 81.6 mW | r12 |
 | top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | met at global route (r12: lanes at most 299.8 ps, own flops 461.0 to 535.8 ps); extracted after routing, own flops from 417.1 ps and lane 3 at 312.9 ps (estimates on scratch views) | r12, open |
 | hold buffers under 10% of cell area | | lane 7.27% (final), stack 5.85% (final), top 5.73% (tree, scratch, r09) | r11, r12; top final open |
 | SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final) | r11, r12 |
@@ -77,13 +78,12 @@ Closed:
   workload run meets the throughput and latency goals. It builds in under a
   minute. The stack also has a port bench of its own (two runs). Mutants and
   coverage run in CI (`.ci/run`), which passed all 17 of its steps in a fresh
-  clone of commit 72bafb4 with an empty HOME (1,148 s for the stack's flow
-  step); the commits after it change the top's global route script, the
-  README, the run records, their pictures and `signoff/pending`.
+  clone of commit 5b01283 with an empty HOME (1,029 s for the stack's flow
+  step); the commits after it change only the README and the run records.
 - The project's own checks (`make checks`), each seen failing on its planted
-  fault (`make check-cases`). On the lane's final database the hold-buffer,
-  SLVT, utilization and scan-flush checks pass (r11), and the four-state
-  check passes (r10).
+  fault (`make check-cases`). On the lane's and the stack's final databases
+  the hold-buffer, SLVT, utilization and scan-flush checks pass (r11, r12),
+  and the four-state check passes (r10).
 - The lane goes from RTL to GDS with the project's stages, and its whole
   `signoff run signoff/fla_lane.toml --record` on commit 32d5b6b ends SIGNOFF
   PASS with 27 checks passed (run r11, its ECO run again on the flow of
