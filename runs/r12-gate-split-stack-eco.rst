@@ -289,14 +289,26 @@ The shift mode gives the same misses with hold at -11.3 ps at SS and -27.4 ps
 at FF. The link table's late clocks (its gated nets, see above) set both the
 insertion and the skew.
 
+Lane ECO on the current script (scratch)
+----------------------------------------
+
+The lane's ECO ran again in a scratch folder on its r10 route with the ECO
+of commit 7acfc90 (guides from a copy without wires, hold-leftover step). It
+repaired the same misses and rerouted 72 nets (r11: 74), which took 1 h 03 min
+of detailed routing from 679 markers after the first pass, and read +10.3 ps
+of setup and +5.8 ps of hold after extraction (r11: +18.1 and +5.1 ps). The
+step for hold leftovers placed no cell. That database was not carried on to
+final files or sign-off, so the lane's signed-off database stays that of r11.
+
 Not run
 -------
 
 - A second ECO round on the stack, useful skew for the next-slot registers,
   a tie cell for each load of the constant net, and hold repair at SS.
-- The lane's ECO on the current ECO script: the lane's signed-off database
-  comes from the script of commit 72bafb4, which took its guides from the
-  incremental route and had no hold-leftover step.
+- The lane's final files, views and sign-off from the current ECO script:
+  the lane's signed-off database comes from the script of commit 72bafb4,
+  which took its guides from the incremental route and had no hold-leftover
+  step.
 - The top's ECO, its route to zero markers (the stretch at x 157 to 173 um
   needs strip buffers for the nets that cross it, or the registers moved out
   of it), and its build and sign-off on the partitions' final views.

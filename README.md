@@ -134,8 +134,10 @@ Open (see `signoff/pending` and `runs/index.rst`):
   wires as blockages and the routed block's own guides stopped the repair with
   GRT-0703 (r12). Its repair still reads 62 ps better than the routed result
   on the stack. The lane's signed-off database comes from the ECO script of
-  commit 72bafb4 (incremental guides, no hold-leftover step); the lane has not
-  been run through the current script.
+  commit 72bafb4 (incremental guides, no hold-leftover step). Run through the
+  current script in a scratch folder, the lane read +10.3 ps of setup and
+  +5.8 ps of hold after its reroute (r12), but that database was not carried
+  on to sign-off.
 - The top has been routed, streamed and signed off only in scratch runs on
   estimated views (r12: the lane's r11 views, the stack's tree-stage views and
   its r10 stream). A buffer in the strip under the lanes for each long
