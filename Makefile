@@ -16,7 +16,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 # The stack's detailed route and ECO run with eight threads, since they take
 # most of its build. A route depends on the thread count, so it is fixed here.
-build/fla_stack/route.odb build/fla_stack/eco.odb: private NUM_CORES = 8
+build/fla_stack/route.odb build/fla_stack/eco1.odb build/fla_stack/eco.odb: private NUM_CORES = 8
 TOOL_VERSIONS := $(shell yosys -V; openroad -version 2>/dev/null | tail -n 1)
 
 # SYNTHESIS

@@ -23,7 +23,20 @@ define BACKEND_RULES
 $(call ROUTE_STAGE_RULES,$(1),place,cts,cts,flow/scan_order.tcl)
 $(call ROUTE_STAGE_RULES,$(1),cts,grt,global_route)
 $(call ROUTE_STAGE_RULES,$(1),grt,route,detail_route)
-$(call ROUTE_STAGE_RULES,$(1),route,eco,eco)
+
+# The ECO runs in two rounds on one script, the second from the first one's
+# routed result.
+build/$(1)/eco1.sha: build/$(1)/route.odb FORCE
+	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/eco.tcl flow/eco_route.tcl
+
+build/$(1)/eco1.odb: build/$(1)/eco1.sha
+	$$(call RUN,$(1)) ECO_FROM=route ECO_TO=eco1 $$(OPENROAD) flow/eco.tcl 2>&1 | tee build/$(1)/eco1.log
+
+build/$(1)/eco.sha: build/$(1)/eco1.odb FORCE
+	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/eco.tcl flow/eco_route.tcl
+
+build/$(1)/eco.odb: build/$(1)/eco.sha
+	$$(call RUN,$(1)) ECO_FROM=eco1 ECO_TO=eco $$(OPENROAD) flow/eco.tcl 2>&1 | tee build/$(1)/eco.log
 
 # FILL AND FINAL FILES
 build/$(1)/final.sha: build/$(1)/eco.odb FORCE

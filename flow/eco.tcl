@@ -1,19 +1,28 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_stage route
+
+# ROUNDS
+# The stage runs in two rounds, each a session of its own. The second starts
+# from the first one's routed result, so its repair reads extracted parasitics
+# on the nets that the first one changed, which its estimates had read 62 ps
+# too well on the stack (run r12).
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+read_db $out/$from.odb
+prepare_design
 
 # EXTRACTED PARASITICS
 # Extraction drops the router's patches from the database in memory, so it
 # runs in a session of its own and this one reads its SPEF. ASAP7 has one
 # extraction rule set, read for both corners.
-set extract_script $out/eco.extract.tcl
+set extract_script $out/$to.extract.tcl
 set script [open $extract_script w]
-puts $script "read_db $out/route.odb"
+puts $script "read_db $out/$from.odb"
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $script "write_spef $out/route.spef"
+puts $script "write_spef $out/$from.spef"
 close $script
-exec openroad -no_init -threads 4 -exit $extract_script > $out/eco.extract.log 2>@1
+exec openroad -no_init -threads 4 -exit $extract_script > $out/$to.extract.log 2>@1
 
 # Nets that the repair builds or changes are timed on estimates, which start
 # the resizer's own bookkeeping. Without them the new nets fell back to wire-load
@@ -23,12 +32,26 @@ exec openroad -no_init -threads 4 -exit $extract_script > $out/eco.extract.log 2
 set_wire_rc -signal -layer M2
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $out/route.spef
+  read_spef -corner $corner $out/$from.spef
 }
 
+# The constraints are read once the extracted parasitics are in, as sign-off
+# reads them: their port delays count from the register nearest the mean
+# clock arrival, picked when they are read. Read before, they picked another
+# register, and a scan input that the flow read at +4.3 ps of hold at SS read
+# -7.6 ps in sign-off (run r12). A port load set after the parasitics is timed
+# wrongly until they are read again, so they are.
+read_constraints
+foreach corner $corners {
+  read_spef -corner $corner $out/$from.spef
+}
+
+# Hold is judged at both corners, since sign-off reads it at each. Repaired at
+# the fast corner alone, a scan input missed by 7.6 ps at SS (run r12).
 proc worst_slacks {} {
   list [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
-    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+    [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], \
+      [sta::worst_slack_scene [sta::find_scene fast] min])}]
 }
 
 # The stage runs only where slack is under its margin at either corner, or on
@@ -39,7 +62,7 @@ proc worst_slacks {} {
 set setup_margin 5
 set hold_margin 6
 lassign [worst_slacks] setup_before hold_before
-puts [format "Before ECO: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_before $hold_before]
+puts [format "Before ECO round %s: setup WNS %.1f ps at slow, hold WNS %.1f ps" $to $setup_before $hold_before]
 
 # Slew and load are judged with scan_en free, since sign-off's shift mode
 # switches the scan-enable tree that case analysis hides here.
@@ -48,10 +71,89 @@ set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacit
 set_case_analysis 0 [get_ports scan_en]
 puts "Before ECO: $electrical_before slew and capacitance misses"
 
+# SPREAD CLOCK GATES
+# A gate without a tree of its own drives its registers over one net. The
+# stack's link-table gates each clock an entry's nine registers, which the
+# placer spreads over up to 60 by 55 um with the read logic of their bits, and
+# those nets gave 218.3 ps of slew at TT against 60 ps (run r12). On the levels
+# named here, the registers of such a gate are split by bisection into groups
+# of at most gate_group, or of a span under gate_span um, and each group gets a
+# buffer at its centre. A span of 30 um and groups of three read 39.9 ps of
+# clock slew at TT at worst on the routed stack's estimates; 20 um read 19.0 ps
+# with 2,896 buffers, 40 um and four 52.8 ps (probe of run r13). The lane meets
+# the limit without them. A pad buffer ahead of the gate, which the tree step
+# put there to delay an early branch, comes out in exchange, since the new
+# buffers take about as long.
+set gate_spread {fla_stack {30 3}}
+set spread_level [dict exists $gate_spread $level]
+if {$spread_level} {
+  lassign [dict get $gate_spread $level] gate_span gate_group
+}
+
+proc sta_pin {iterm} {
+  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc register_groups {loads} {
+  global gate_span gate_group
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= [ord::microns_to_dbu $gate_span] || [llength $loads] <= $gate_group} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [register_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+    [register_groups [lrange $sorted $half end]]
+}
+
+set block [ord::get_db_block]
+set spread_gates {}
+foreach inst [$block getInsts] {
+  if {!$spread_level || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set loads {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {[llength $loads] > 0 && [llength [register_groups $loads]] > 1} {
+    lappend spread_gates [list $inst $loads]
+  }
+}
+puts "Before ECO: [llength $spread_gates] clock gates drive spread registers"
+
+# TIES
+# One tie cell drove the inputs of 30 port buffers along 75 um of the stack's
+# north edge, at 384 ps of slew at SS (run r12). Each load gets a tie of its own.
+set tie_ports {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
+set shared_ties 0
+foreach inst [$block getInsts] {
+  if {[dict exists $tie_ports [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [llength [[$iterm getNet] getITerms]] > 2} {
+        incr shared_ties
+      }
+    }
+  }
+}
+puts "Before ECO: $shared_ties tie cells with more than one load"
+
 # A clean block passes on as the routed database itself.
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $electrical_before == 0} {
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $electrical_before == 0 &&
+    [llength $spread_gates] == 0 && $shared_ties == 0} {
   puts "No ECO needed"
-  file copy -force $out/route.odb $out/eco.odb
+  file copy -force $out/$from.odb $out/$to.odb
   exit
 }
 
@@ -67,7 +169,6 @@ proc net_pins {net} {
   lsort $pins
 }
 
-set block [ord::get_db_block]
 set pins_before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -79,6 +180,61 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The gates' new buffers and the ties go in ahead of the guides, so that the
+# repair finds routes for their nets.
+set gate_buffers 0
+set pads 0
+foreach gate $spread_gates {
+  lassign $gate inst loads
+  foreach group [register_groups $loads] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+    incr gate_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap load $group { sta_pin [lindex $load 2] }] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clk_gate_split$gate_buffers -net_name clk_gate_split_net$gate_buffers
+  }
+  set clock_pin [$inst findITerm CLK]
+  set pad_net [$clock_pin getNet]
+  set driver [$pad_net getFirstOutput]
+  if {$driver == "NULL"} {
+    continue
+  }
+  set pad [$driver getInst]
+  if {[string match clk_gate_pad* [$pad getName]] && [llength [$pad_net getITerms]] == 2} {
+    set leaf_net [[$pad findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    incr pads
+  }
+}
+puts "ECO: $gate_buffers buffers under [llength $spread_gates] clock gates, $pads pad buffers taken out"
+
+if {$shared_ties > 0} {
+  dict for {cell port} $tie_ports {
+    repair_tie_fanout -separation 0.5 $cell/$port
+  }
+}
+
+# The resizer needs fresh estimates after odb edits (EST-0104). Nets whose
+# pins changed keep them, the others take their extracted parasitics again.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $out/$from.spef
+}
+set changed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] ||
+      [dict get $pins_before [$net getName]] != [net_pins $net])} {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    incr changed
+  }
+}
+lassign [worst_slacks] setup_split hold_split
+puts [format "ECO: %d nets on estimates, setup WNS %.1f ps, hold WNS %.1f ps" $changed $setup_split $hold_split]
+
 # GUIDES
 # The repair rebuffers along each net's global route. On a routed block it
 # segfaulted without an incremental route (run r11), and it stopped with
@@ -89,21 +245,21 @@ foreach inst [$block getInsts] {
 # so the touched nets get their guides the same way after the repair. The
 # detailed router keeps the wires that stay.
 proc route_guides {name} {
-  global out
-  write_db $out/eco.$name.odb
-  set script [open $out/eco.$name.tcl w]
+  global out to
+  write_db $out/$to.$name.odb
+  set script [open $out/$to.$name.tcl w]
   puts $script "source flow/setup.tcl"
-  puts $script "read_db $out/eco.$name.odb"
+  puts $script "read_db $out/$to.$name.odb"
   puts $script "prepare_design"
   puts $script "foreach net \[\[ord::get_db_block\] getNets\] {"
   puts $script "  if {\[\$net getWire\] != \"NULL\"} { odb::dbWire_destroy \[\$net getWire\] }"
   puts $script "}"
   puts $script "set_global_routing_layer_adjustment \$signal_layers 0.15"
-  puts $script "global_route -congestion_iterations 100 -congestion_report_file $out/eco.$name.congestion.rpt -guide_file $out/eco.$name.guide"
+  puts $script "global_route -congestion_iterations 100 -congestion_report_file $out/$to.$name.congestion.rpt -guide_file $out/$to.$name.guide"
   close $script
-  exec openroad -no_init -threads 4 -exit $out/eco.$name.tcl > $out/eco.$name.log 2>@1
-  read_guides $out/eco.$name.guide
-  file delete $out/eco.$name.odb
+  exec openroad -no_init -threads 4 -exit $out/$to.$name.tcl > $out/$to.$name.log 2>@1
+  read_guides $out/$to.$name.guide
+  file delete $out/$to.$name.odb
 }
 route_guides repair
 global_route -start_incremental
@@ -129,13 +285,18 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 # and the rounds repeat on what is left.
 set leftovers 0
 for {set round 1} {$round <= 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.5}]]
-  if {$ends == {}} {
+  # Path ends go stale once the netlist changes, so names are taken first.
+  set pins {}
+  foreach scene {slow fast} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.5}]] {
+      lappend pins [get_full_name [$end pin]]
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {$pins == {}} {
     break
   }
-  # Path ends go stale once the netlist changes, so names are taken first.
-  set pins [lmap end $ends { get_full_name [$end pin] }]
   foreach name $pins {
     set pin [get_pins $name]
     set setup [get_property $pin slack_max]
@@ -195,32 +356,23 @@ foreach net [$block getNets] {
 puts "ECO: $touched nets to route again"
 route_guides touched
 
-# The router can stop on a pin without an access point (DRT-1231) among wires
-# that stayed. Every wire then comes off, and the block is routed again on the
-# kept guides.
-if {[catch {detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  puts "ECO route stopped: $message"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: every net to route again"
-  detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
-}
+# A stop on a pin without an access point is handled as in flow/eco_route.tcl,
+# with every wire off as the last resort.
+source flow/eco_route.tcl
+eco_detailed_route $out/$to 1 -output_drc $out/$to.drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   fail "nets are left unrouted after the ECO"
 }
 global_connect
 check_placement -verbose
 
-save_db eco
+save_db $to
 
 # CHECK
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco.spef
+write_spef $out/$to.spef
 foreach corner $corners {
-  read_spef -corner $corner $out/eco.spef
+  read_spef -corner $corner $out/$to.spef
 }
 lassign [worst_slacks] setup_after hold_after
-puts [format "After ECO: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" $setup_after $hold_after]
+puts [format "After ECO round %s: setup WNS %.1f ps at slow, hold WNS %.1f ps" $to $setup_after $hold_after]
