@@ -19,11 +19,12 @@ $(eval $(call TOP_STAGE_RULES,grt,cts,flow/fla_top/global_route.tcl))
 $(eval $(call TOP_STAGE_RULES,route,grt,flow/fla_top/detail_route.tcl))
 
 # ECO
-# Not run on the top yet. Every route pass of the ECO visits the whole top,
-# 10 to 45 minutes each, and the routed top still has markers, so the routed
-# database passes on as it is.
-build/fla_top/eco.odb: build/fla_top/route.odb
-	cp $< $@
+$(eval $(call TOP_STAGE_RULES,eco,route,flow/fla_top/eco.tcl flow/eco_route.tcl))
+
+# The detailed route and the ECO's reroute run with eight threads, since they
+# take most of the top's build. A route depends on its thread count, so it is
+# fixed here.
+build/fla_top/route.odb build/fla_top/eco.odb: private NUM_CORES = 8
 
 # FILL AND FINAL FILES
 build/fla_top/final.sha: build/fla_top/eco.odb $(TOP_VIEWS) FORCE

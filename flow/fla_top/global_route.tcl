@@ -16,44 +16,64 @@ set strip_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 
 # STRIP REPEATERS
 # About 1,100 nets cross every north-south cut of the channel under the
-# stack, most of them two-pin segments of the fill and return buses with 350
+# stack, most of them segments of the fill, order and return buses with 350
 # to 800 ps of setup slack. The strip under the lanes had about 600 free
 # tracks that the global router never reached, since a path through it is
-# 110 um longer. A buffer in the strip at the middle of such a net makes the
-# path down over a lane on M7 and along the strip as short as the one through
-# the channel, so the router takes whichever is free. Nets are taken longest
-# first, up to strip_nets over any 5 um of the strip.
+# 110 um longer. A buffer in the strip midway between a channel net's driver
+# and its far sinks makes the path down over a lane on M7 and along the strip
+# as short as the one through the channel, so the router takes whichever is
+# free. Far sinks lie at least strip_span um from the driver, all on one side
+# of it. The fill and order buses reach three lanes from one buffer each, so
+# their west lanes' sinks go to the strip and lane 2's stay on the channel.
+# Nets are taken longest first, up to strip_nets over any 5 um of the strip.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc pin_slack {iterm} {
+  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max
+}
+
 estimate_parasitics -placement
 set candidates {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] > 0 ||
-      [llength [$net getITerms]] != 2} {
+  if {[$net isSpecial] || [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
   }
   set driver [$net getFirstOutput]
   if {$driver == "NULL"} {
     continue
   }
-  set sink [lindex [lmap iterm [$net getITerms] { expr {$iterm == $driver ? [continue] : $iterm} }] 0]
-  if {[$sink getIoType] != "INPUT"} {
+  lassign [pin_location $driver] driver_x driver_y
+  set ys [list $driver_y]
+  set far {}
+  set far_x {}
+  foreach iterm [$net getITerms] {
+    if {$iterm == $driver} {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    lappend ys $y
+    if {[$iterm getIoType] == "INPUT" && abs($x - $driver_x) >= $strip_span} {
+      lappend far $iterm
+      lappend far_x $x
+    }
+  }
+  if {$far == {} || [tcl::mathfunc::min {*}$ys] < $channel_bottom - 0.5 ||
+      [tcl::mathfunc::max {*}$ys] > $channel_top + 0.5} {
     continue
   }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  lassign [$sink getAvgXY] found sink_x sink_y
-  lassign [lmap value [list $driver_x $driver_y $sink_x $sink_y] { ord::dbu_to_microns $value }] \
-    driver_x driver_y sink_x sink_y
-  if {min($driver_y, $sink_y) < $channel_bottom - 0.5 || max($driver_y, $sink_y) > $channel_top + 0.5} {
+  set west [expr {[tcl::mathfunc::max {*}$far_x] < $driver_x}]
+  if {!$west && [tcl::mathfunc::min {*}$far_x] < $driver_x} {
     continue
   }
-  set span [expr {abs($sink_x - $driver_x)}]
-  if {$span < $strip_span} {
+  if {[tcl::mathfunc::min {*}[lmap sink $far { pin_slack $sink }]] < $strip_slack} {
     continue
   }
-  set slack [get_property [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] slack_max]
-  if {$slack < $strip_slack} {
-    continue
-  }
-  lappend candidates [list $span $net $sink $driver_x $sink_x]
+  set farthest [expr {$west ? [tcl::mathfunc::min {*}$far_x] : [tcl::mathfunc::max {*}$far_x]}]
+  set middle [expr {($driver_x + [tcl::mathop::+ {*}$far_x] / [llength $far_x]) / 2}]
+  lappend candidates [list [expr {abs($farthest - $driver_x)}] $net $far $driver_x $farthest $middle]
 }
 
 set bin 5.0
@@ -62,10 +82,10 @@ set strip_y [expr {($strip_top + $strip_bottom) / 2}]
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set count 0
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-  lassign $candidate span net sink driver_x sink_x
+  lassign $candidate span net sinks driver_x farthest middle
   set bins {}
   set full 0
-  for {set index [expr {int(min($driver_x, $sink_x) / $bin)}]} {$index <= int(max($driver_x, $sink_x) / $bin)} {incr index} {
+  for {set index [expr {int(min($driver_x, $farthest) / $bin)}]} {$index <= int(max($driver_x, $farthest) / $bin)} {incr index} {
     lappend bins $index
     if {[dict exists $load $index] && [dict get $load $index] >= $strip_nets} {
       set full 1
@@ -79,18 +99,20 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   }
   set name strip_buffer_$count
   set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [ord::microns_to_dbu [expr {($driver_x + $sink_x) / 2}]] [ord::microns_to_dbu $strip_y]
+  $inst setLocation [ord::microns_to_dbu $middle] [ord::microns_to_dbu $strip_y]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType SIGNAL
-  $sink disconnect
-  $sink connect $output
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $output
+  }
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
   incr count
 }
 global_connect
-puts "Strip repeaters: $count of [llength $candidates] channel nets over $strip_span um, at most [tcl::mathfunc::max 0 {*}[dict values $load]] over any point of the strip"
+puts "Strip repeaters: $count of [llength $candidates] channel nets with sinks over $strip_span um away, at most [tcl::mathfunc::max 0 {*}[dict values $load]] over any point of the strip"
 
 # ROUTING RESOURCES
 # M2 and M3 keep the partitions' 15% for the pins of the top's own cells, and
@@ -103,20 +125,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The router fills the channel under the stack to its capacity, and the
 # detailed router's markers lay there among the registers, which fill 55 to
 # 75% of the rows. With the strip open, the channel and the top region north
-# of the keep-out keep a further reserve. Over the west end of lane 2 the
-# router could not do without those tracks and still overflowed there after
-# 30 rounds, so that stretch keeps only the global reserve. Every box stops
-# a gcell short of the blocks and the keep-out, because a box over a blocked
-# gcell underflows the router's capacity (GRT-0113).
+# of the keep-out keep a further reserve. Every box stops a gcell short of
+# the blocks and the keep-out, because a box over a blocked gcell underflows
+# the router's capacity (GRT-0113).
 set gcell 0.6
 set stack_left [ord::dbu_to_microns [$stack_box xMin]]
-set lane2_left [ord::dbu_to_microns [[[$block findInst u_lane2] getBBox] xMin]]
 set lane3_right [ord::dbu_to_microns [[[$block findInst u_lane3] getBBox] xMax]]
 set keepout_left [ord::dbu_to_microns [$keepout_box xMin]]
 set keepout_top [ord::dbu_to_microns [$keepout_box yMax]]
 set reserve_boxes [list \
-  [list [expr {$stack_left + $gcell}] [expr {$channel_bottom + $gcell}] [expr {$lane2_left - 3.0}] [expr {$channel_top - $gcell}]] \
-  [list [expr {$lane2_left + 13.0}] [expr {$channel_bottom + $gcell}] $lane3_right [expr {$channel_top - $gcell}]] \
+  [list [expr {$stack_left + $gcell}] [expr {$channel_bottom + $gcell}] $lane3_right [expr {$channel_top - $gcell}]] \
   [list [expr {$keepout_left - 5.0}] [expr {$keepout_top + $gcell}] [expr {$stack_left - $gcell}] [expr {$keepout_top + 9.0}]]]
 foreach box $reserve_boxes {
   foreach {layer adjustment} $channel_reserve {
@@ -151,9 +169,8 @@ foreach via [[ord::get_db_tech] getVias] {
 }
 
 # GLOBAL ROUTE
-# A few gcells at the west end of lane 2 keep an overflow of one track after
-# 30 rounds (6 in all), which the detailed router absorbs, so the route is
-# accepted with them.
+# A route that ends with a few gcells one track over is accepted, since the
+# detailed router absorbs them.
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $out/grt.congestion.rpt \
   -congestion_report_iter_step 10 -verbose
 

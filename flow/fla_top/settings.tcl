@@ -14,14 +14,14 @@ set scan_chains {clk {26 27 28 29 30} ring_clk {31}}
 set place_density 0.62
 
 # GLOBAL ROUTE
-# Two-pin channel nets of at least strip_span um with strip_slack ps of setup
-# slack get a repeater in the strip under the lanes, at most strip_nets over
-# any point of it. The channel under the stack keeps channel_reserve on top of
-# the global reserve.
+# The sinks of a channel net that lie at least strip_span um from its driver,
+# with strip_slack ps of setup slack, get a repeater in the strip under the
+# lanes, at most strip_nets over any point of it. The channel under the stack
+# keeps channel_reserve on top of the global reserve.
 set strip_span 60.0
 set strip_slack 150.0
 set strip_nets 500
 set channel_reserve {M2 0.25 M3 0.2 M4 0.15}
 
 # DETAILED ROUTE
-set route_passes 5
+set route_passes 8

@@ -1,0 +1,247 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+read_db $out/route.odb
+prepare_design
+
+# Sessions of their own run with this one's thread count.
+proc run_session {name lines} {
+  global out
+  set script [open $out/eco.$name.tcl w]
+  puts $script [join $lines \n]
+  close $script
+  exec openroad -no_init -threads [thread_count] -exit $out/eco.$name.tcl > $out/eco.$name.log 2>@1
+}
+
+# EXTRACTED PARASITICS
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own and this one reads its SPEF.
+run_session extract [list \
+  "read_db $out/route.odb" \
+  "define_process_corner -ext_model_index 0 X" \
+  "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" \
+  "write_spef $out/route.spef"]
+
+# Nets that the repair builds or changes are timed on estimates with M2's
+# resistance, as in the partitions' ECO.
+set_wire_rc -signal -layer M2
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $out/route.spef
+}
+
+# The constraints are read once the extracted parasitics are in, as sign-off
+# reads them, since their port delays count from the register nearest the
+# mean clock arrival, picked when they are read (see the partitions' ECO).
+# A port load set after the parasitics is timed wrongly until they are read
+# again, so they are.
+read_constraints
+foreach corner $corners {
+  read_spef -corner $corner $out/route.spef
+}
+
+# Sign-off judges hold at every corner, so it is read at both.
+proc worst_slacks {} {
+  list [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] min]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+}
+
+# Slew and load are judged with scan_en free, since sign-off's shift mode
+# switches the scan-enable tree that case analysis hides here.
+proc electrical_misses {} {
+  unset_case_analysis [get_ports scan_en]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $misses
+}
+
+lassign [worst_slacks] setup_before slow_hold_before fast_hold_before
+set electrical_before [electrical_misses]
+puts [format "Before ECO: setup WNS %.1f ps at slow, hold WNS %.1f ps at slow and %.1f ps at fast, %d slew and capacitance misses" \
+  $setup_before $slow_hold_before $fast_hold_before $electrical_before]
+
+# NETS BEFORE
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  lsort $pins
+}
+
+set block [ord::get_db_block]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# SCAN ENABLE PORT
+# Case analysis holds scan_en in both modes of the flow, so buffer_ports and
+# the repair leave the port's net alone, and its ten tree buffers along 300 um
+# read 1,625 ps of slew in shift mode (run r12). A buffer at the port takes
+# the net ahead of the guides, and the repair, with scan_en free, splits its
+# long wire.
+set scan_port [$block findBTerm scan_en]
+set port_box [[lindex [$scan_port getBPins] 0] getBBox]
+set port_x [expr {max([ord::dbu_to_microns [$port_box xMin]], [ord::dbu_to_microns [[$block getCoreArea] xMin]]) + 1.0}]
+set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$scan_port getNet] getName]] \
+  -location [list $port_x $port_y] -buffer_name scan_enable_port -net_name scan_enable_port
+
+# GUIDES
+# The repair needs an incremental global route, and the routed block's own
+# guides stopped it with GRT-0703 on the stack. The global router counts
+# routed wires as blockages, so a copy without wires is routed in a session
+# of its own, with the global route stage's layer adjustments, and its guides
+# are read here. The channel reserve is left out, since only the nets that
+# the repair changes take their routes from these guides. The router stops
+# after five rounds, because a few gcells stay one track over anyway and the
+# second session took 20 minutes for its 30 rounds on run r12's top.
+proc route_guides {name} {
+  global out
+  write_db $out/eco.$name.odb
+  run_session $name [list \
+    "source flow/setup.tcl" \
+    "read_db $out/eco.$name.odb" \
+    "prepare_design" \
+    "foreach net \[\[ord::get_db_block\] getNets\] {" \
+    "  if {\[\$net getWire\] != \"NULL\"} { odb::dbWire_destroy \[\$net getWire\] }" \
+    "}" \
+    "set_global_routing_layer_adjustment M2-M3 0.15" \
+    "set_global_routing_layer_adjustment M4-M7 0.0" \
+    "global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $out/eco.$name.congestion.rpt -guide_file $out/eco.$name.guide"]
+  read_guides $out/eco.$name.guide
+  file delete $out/eco.$name.odb
+}
+route_guides repair
+global_route -start_incremental
+
+# REPAIR
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup is left alone. The flow's only setup misses on the routed top are the
+# stack's scan outputs to the west edge, which sign-off read 17 ps better, and
+# on the routed top of run r12 the resizer's incremental estimates read
+# scan_out[23] at -120.3 ps against -6.2 ps without a single change.
+
+# The hold margin covers the 4 to 6 ps by which hold across a partition's
+# edge reads worse in flat timing.
+set hold_margin 6
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# HOLD LEFTOVERS
+# The hold repair can give up on a few endpoints (RSZ-0064). Each endpoint
+# still under the margin at either corner gets a delay cell ahead of its pin,
+# if its setup slack can take it, and the rounds repeat on what is left.
+set setup_margin 5
+set leftovers 0
+for {set round 1} {$round <= 4} {incr round} {
+  # Path ends go stale once the netlist changes, so names are taken first.
+  set pins {}
+  foreach scene {slow fast} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.5}]] {
+      lappend pins [get_full_name [$end pin]]
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {$pins == {}} {
+    break
+  }
+  foreach name $pins {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_margin + 40} {
+      puts [format "Hold leftover %s: setup slack %.1f ps leaves no room" $name $setup]
+      continue
+    }
+    incr leftovers
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [get_pins $name] \
+      -buffer_name hold_leftover$leftovers -net_name hold_leftover_net$leftovers
+    foreach changed [list $net hold_leftover_net$leftovers] {
+      est::estimate_parasitic_net [sta::find_net $changed]
+    }
+  }
+}
+set_dont_use [get_lib_cells {HB*}]
+lassign [worst_slacks] setup_repair slow_hold_repair fast_hold_repair
+puts [format "ECO repair: %d delay cells on hold leftovers, setup WNS %.1f ps, hold WNS %.1f ps at slow and %.1f ps at fast, %d slew and capacitance misses (estimates)" \
+  $leftovers $setup_repair $slow_hold_repair $fast_hold_repair [electrical_misses]]
+
+# LEGALIZE
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move and the other nets keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] == "PLACED" && [dict exists $masters_before $name] &&
+      [dict get $masters_before $name] == [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, [llength $locked] held in place"
+
+# REROUTE
+# Only the wires of nets whose pins changed, moved or lost their cell come
+# off. The global router ends its incremental route on the guides read above
+# with GRT-0265, so the touched nets take guides from a wire-free copy again.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] == [net_pins $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "ECO: $touched nets to route again"
+route_guides touched
+
+# Every pass visits the whole top and also works on the markers that the
+# route left, so the reroute stops after eco_passes passes. A stop on a pin
+# without an access point is handled as in flow/eco_route.tcl; a whole
+# reroute of the top is no last resort, so the stage then fails.
+set eco_passes 3
+source flow/eco_route.tcl
+eco_detailed_route $out/eco 0 -output_drc $out/eco.drc.rpt -droute_end_iter [expr {$eco_passes - 1}] -verbose 1
+if {![design_is_routed]} {
+  fail "nets are left unrouted after the ECO"
+}
+global_connect
+check_placement -verbose
+
+save_db eco
+
+# CHECK
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco.spef
+}
+lassign [worst_slacks] setup_after slow_hold_after fast_hold_after
+puts [format "After ECO: setup WNS %.1f ps at slow, hold WNS %.1f ps at slow and %.1f ps at fast, %d slew and capacitance misses" \
+  $setup_after $slow_hold_after $fast_hold_after [electrical_misses]]
+report_stage eco
