@@ -76,15 +76,17 @@ puts "Before ECO: $electrical_before slew and capacitance misses"
 # stack's link-table gates each clock an entry's nine registers, which the
 # placer spreads over up to 60 by 55 um with the read logic of their bits, and
 # those nets gave 218.3 ps of slew at TT against 60 ps (run r12). On the levels
-# named here, the registers of such a gate are split by bisection into groups
-# of at most gate_group, or of a span under gate_span um, and each group gets a
-# buffer at its centre. A span of 30 um and groups of three read 39.9 ps of
-# clock slew at TT at worst on the routed stack's estimates; 20 um read 19.0 ps
-# with 2,896 buffers, 40 um and four 52.8 ps (probe of run r13). The lane meets
-# the limit without them. A pad buffer ahead of the gate, which the tree step
-# put there to delay an early branch, comes out in exchange, since the new
-# buffers take about as long.
-set gate_spread {fla_stack {30 3}}
+# named in gate_spread, the registers of such a gate are split by bisection
+# into groups of at most gate_group, or of a span under gate_span um, and each
+# group gets a buffer at its centre; a pad buffer ahead of the gate, which the
+# tree step put there to delay an early branch, comes out in exchange. On the
+# routed stack (run r13, span 30 um, groups of three) that made 1,813 buffers
+# and 3,495 nets to route again, and the router's markers went from 86,123
+# after its first pass to 38,373 after its fourth (1 h 10 min with eight
+# threads), against 38,007 and 1,618 for the whole block's first route. The
+# run was stopped, and no level is named until the split is made where the
+# router can absorb it.
+set gate_spread {}
 set spread_level [dict exists $gate_spread $level]
 if {$spread_level} {
   lassign [dict get $gate_spread $level] gate_span gate_group
