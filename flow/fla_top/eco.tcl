@@ -125,9 +125,17 @@ route_guides repair
 global_route -start_incremental
 
 # REPAIR
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# Slew and load are repaired with a margin of 10%, since the nets that the
+# repair changes are timed on estimates: in a scratch run of the top (r13)
+# five pins read up to 13 ps over the 320 ps limit after the reroute, which
+# the repair had left under it. The repair runs again after the hold repair,
+# whose buffers load the nets they join.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
+repair_electrical
 
 # Setup is left alone. The flow's only setup misses on the routed top are the
 # stack's scan outputs to the west edge, which sign-off read 17 ps better, and
@@ -176,6 +184,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 set_dont_use [get_lib_cells {HB*}]
+repair_electrical
 lassign [worst_slacks] setup_repair slow_hold_repair fast_hold_repair
 puts [format "ECO repair: %d delay cells on hold leftovers, setup WNS %.1f ps, hold WNS %.1f ps at slow and %.1f ps at fast, %d slew and capacitance misses (estimates)" \
   $leftovers $setup_repair $slow_hold_repair $fast_hold_repair [electrical_misses]]
