@@ -324,3 +324,30 @@ record beside this file.
      - 
      - 
      - 
+   * - r13
+     - ``fla_lane``
+     - rebuilt from RTL, two-round ECO, whole sign-off (SIGNOFF PASS)
+     - +16.9
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 1,713.5
+   * - r13
+     - ``fla_stack``
+     - ECO with the clock-gate split, stopped after four reroute passes (38,373 markers)
+     - -106.5 (before)
+     - 
+     - -27.4 (before)
+     - 
+     - 38,373
+     - 
+   * - r13
+     - ``fla_top``
+     - scratch: route (8 passes, 9 markers) and ECO (3 passes, 5,221 markers) on the stack's route-stage views; sign-off of slack, clocks, electrical and IR
+     - +12.6
+     - 0
+     - +6.4
+     - 
+     - 5,221
+     - 2,705.9 (global route)

@@ -1,0 +1,161 @@
+r13 Every level rebuilt from RTL, the two-round ECO, the top's ECO stage
+========================================================================
+
+The build machine was replaced between sessions, so nothing of r12's build
+folder survived. Every level was built again from RTL with ``make`` on the
+committed flow, on this machine (15 cores, 47 GB), with the thread counts
+that the Makefile fixes: four a run, eight for the stack's detailed route
+and ECO and the top's detailed route and ECO.
+
+The lane and the stack up to routing
+------------------------------------
+
+Every stage up to the detailed route reproduced the earlier runs to the
+tenth of a picosecond, so the flow's results repeat on a new machine at a
+fixed thread count:
+
+.. list-table:: Partition stages, r13 against the earlier runs (flow's reading)
+   :header-rows: 1
+
+   * - stage
+     - lane r13
+     - stack r13
+     - earlier
+   * - placement: setup, hold
+     - +37.3, +0.3 ps
+     - +19.3, -0.5 ps
+     - lane +37.3 (r09), stack +19.3, -0.5 ps (r10)
+   * - tree: setup, hold
+     - +1.4, +6.9 ps
+     - +25.6, -21.2 ps
+     - stack +25.6, -21.2 ps (r10)
+   * - global route: setup (TNS), hold
+     - +3.6, +1.5 ps
+     - -1.6 (-2.8), -24.1 ps
+     - stack -1.6 (-2.8), -24.1 ps (r10)
+   * - detailed route: markers after each pass
+     - 4,871, 1,204, ... 11, 0 (9 passes, 28 min at 4 threads)
+     - 38,007, 11,523, 10,557, 1,618, 458, 171, 76, 51, 45, 1, 1, 0 (12 passes, 58 min at 8 threads)
+     - stack r10: 38,007 after the first pass, 0 after twelve (3 h 01 min on the earlier machine)
+
+The two-round ECO
+-----------------
+
+Commit 3481256 runs the ECO stage twice on one script (``eco1`` from the
+route, ``eco`` from ``eco1``), each round on the parasitics extracted from
+the round before. It also:
+
+- reads the constraints after the extracted parasitics, as sign-off does, so
+  that the port delays count from the same reference register (in r12 the
+  flow read +4.3 ps of hold at SS on a scan input where sign-off read
+  -7.6 ps), and reads the parasitics again after them, since a port load set
+  later is timed wrongly until they are;
+- judges hold at SS and at FF;
+- gives each load of a shared tie cell a tie of its own
+  (``repair_tie_fanout``);
+- on a stop with DRT-1231 (a pin without an access point), takes the wires
+  off the nets of that pin's cell and of the cells within 5 um and routes
+  again, up to six times, before it takes every wire off
+  (``flow/eco_route.tcl``, shared with the top's ECO);
+- splits the clock gates of the levels that it names (see below).
+
+Lane
+----
+
+.. list-table:: Lane ECO, r13 (flow's reading; hold is the worse of SS and FF)
+   :header-rows: 1
+
+   * - round
+     - before
+     - edits
+     - rerouted
+     - after
+   * - ``eco1``
+     - setup +0.7 ps, hold +2.5 ps, 0 slew misses, one tie with 64 loads
+     - 64 ties, 6 cells resized, 15 hold buffers
+     - 107 nets, markers 338, 200, 177, 2, 2, 0 (14 min)
+     - setup +16.8 ps, hold +5.9 ps
+   * - ``eco``
+     - setup +16.8 ps, hold +5.9 ps
+     - 2 hold buffers
+     - 4 nets, markers 104, 103, 103, 3, 0 (12 min)
+     - setup +16.8 ps, hold +6.0 ps
+
+``signoff run signoff/fla_lane.toml --record`` on commit 3481256 (the only
+uncommitted changes then were the top's scripts) ends **SIGNOFF PASS** with 27
+checks passed: setup +16.9 ps and hold +5.9 ps, 20.23 mW, static drop 0.35% (VDD) and 0.32% (VSS),
+10,030 timed endpoints. The project's checks on its final database pass: scan
+flush on every chain, hold buffers 7.17% of cell area, SLVT 9.6% of cells,
+starting utilization 54.6%, and the four-state run. Commit fe32221 later
+changed only the stack's part of the ECO script, which the lane never took,
+so the lane's stamps differ from that run's while its result does not.
+
+Stack: the clock-gate split in the ECO
+--------------------------------------
+
+The first ECO round on the stack split the link table's clock gates (span
+30 um, groups of three, from the probe estimates of the session before) and
+took out the pad buffers ahead of them:
+
+.. list-table:: Stack ``eco1`` with the gate split (flow's reading)
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before
+     - setup -106.5 ps, hold -27.4 ps, 248 slew and load misses, 509 gates with spread registers, 2 shared ties
+   * - edits
+     - 1,813 split buffers, 485 pad buffers out, 30 TIELO and 39 TIEHI ties, 27 slew buffers, 50 cells resized (setup +20.1 ps on estimates), 304 hold buffers
+   * - reroute
+     - 3,495 nets; markers 86,123, 46,589, 40,982, 38,373 after passes 0 to 3 (1 h 10 min)
+
+The markers fell far slower than in the block's own first route (38,007,
+11,523, 10,557, 1,618), so the run was stopped, and commit fe32221 names no
+level for the split. The stack's clock slew at TT stays open.
+
+Stack: the ECO without the split
+--------------------------------
+
+(in progress)
+
+Top on the stack's route-stage views (scratch)
+----------------------------------------------
+
+While the stack's ECO ran, the top was built in a scratch folder on commit
+1d93814 from the lane's r13 final views and views that the stack's final and
+view stages wrote from its r13 route, before any ECO. These are estimated
+views: no figure here holds for the final ones.
+
+.. list-table:: Top, scratch on the stack's route-stage views (flow's reading)
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - tree
+     - setup +46.9 ps, hold +3.9 ps; own registers 479.7 to 536.8 ps at SS (window 460 to 560), lanes 277.1 to 298.2 ps (255 to 305), stack 239.9 ps (205 to 255), at FF every pin and the own registers (296.8 to 348.9 ps, window 276 to 366) in their windows
+   * - global route
+     - 1,025 strip repeaters of 1,363 channel nets with far sinks, at most 500 over any point of the strip; setup +38.2 ps, hold -15.3 ps at FF; 18,783 cells, 61.1% utilization
+   * - detailed route, 8 passes (33 min at 8 threads, peak 19.5 GB)
+     - markers 13,516, 2,970, 2,073, 168, 37, 10, 9, 9 (r12 with five passes: 14,405, 3,902, 3,474, 1,548, 1,379)
+   * - ECO before
+     - setup +17.2 ps, hold -10.5 ps at SS and -31.3 ps at FF, 398 slew and load misses
+   * - ECO edits
+     - 142 buffers on 147 slew nets, 732 hold buffers, 2 delay cells; 1,750 nets rerouted
+   * - ECO after, three passes
+     - markers 13,701, 5,925, 5,221; setup +13.9 ps, hold +15.6 ps at SS and +6.4 ps at FF, 5 slew misses
+
+``signoff run signoff/fla_top.toml --only slack,clocks,electrical,ir`` on that
+database: slack passes (setup +12.6 ps, hold +6.4 ps), clocks pass (latency
+461.7 ps, skew 81.5 ps, port skew 29.4 ps, TT clock slew 26.8 ps), IR passes
+(1.48% on VDD, 1.47% on VSS), and electrical fails on five pins up to 13 ps
+over the 320 ps slew limit at SS (``scan_enable_buffer5148/A`` at 333.4 ps).
+The other checks were not run on it. Two changes followed for the committed
+ECO: as many reroute passes as the route's (8; ab450e5), since the route had
+fallen from 2,073 to 168 markers in its fourth pass, and slew and load
+repaired with a 10% margin, again after the hold repair (e743669).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 1d93814 with an empty HOME: 17 steps
+passed, none failed (the stack's flow step 571 s).

@@ -52,15 +52,15 @@ is an estimate.
 | mutants caught | 26 of 30, 14 of 20 in control | lane 29/30 and 20/20, stack 29/30 and 19/20 with its port bench (28/30 and 15/20 at a release, where an extra bench does not count), top 30/30 and 18/20 | r09; stack r11 |
 | coverage | 90% of lines and branches | pass at every level; stack 99.2% of lines, 99.1% of branches | CI on 75e83b8, r09 |
 | setup WNS in `func` at SS after placement | at least -56 ps (5% of 1.111 ns) | lane +37.3 ps, stack +19.3 ps, top +178.2 ps | r09, r09, r04 |
-| lane sign-off timing, routed | setup and hold at least 0 | setup +15.6 ps at SS, hold +5.1 ps at FF | r11 |
-| lane routing, DRC, LVS | clean | clean (0 router markers, kit deck and LVS pass) | r11 |
-| lane power and static IR drop | drop at most 0.5% | 20.23 mW, 0.35% | r11 |
+| lane sign-off timing, routed | setup and hold at least 0 | setup +16.9 ps at SS, hold +5.9 ps | r13 |
+| lane routing, DRC, LVS | clean | clean (0 router markers, kit deck and LVS pass) | r13 |
+| lane power and static IR drop | drop at most 0.5% | 20.23 mW, 0.35% | r13 |
 | stack setup WNS at global route | | -1.6 ps (TNS -2.8 ps), no overflow | r10 |
 | stack sign-off timing, routed | setup and hold at least 0 | setup -42.2 ps at SS (80 endpoints), hold -7.6 ps at SS (2 scan inputs), hold at FF met | r12, open |
 | stack routing, DRC, LVS, IR | clean | 0 router markers after the ECO, drc (53 sampled windows), lvs and ir pass; 81.6 mW | r12 |
 | top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | met at global route (r12: lanes at most 299.8 ps, own flops 461.0 to 535.8 ps); extracted after routing, own flops from 417.1 ps and lane 3 at 312.9 ps (estimates on scratch views) | r12, open |
-| hold buffers under 10% of cell area | | lane 7.27% (final), stack 5.85% (final), top 5.73% (tree, scratch, r09) | r11, r12; top final open |
-| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final) | r11, r12 |
+| hold buffers under 10% of cell area | | lane 7.17% (final), stack 5.85% (final), top 5.73% (tree, scratch, r09) | r13, r12; top final open |
+| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final) | r13, r12 |
 | starting utilization | lane 54%, stack 52% | 54.6%, 52.4% | r10 |
 | channels between partitions | at most 12 um | 10.8 um lanes, 11.6 um stack | r04 |
 | clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | flat timing on routed databases (top a scratch route): insertion 617.3 ps at SS, skew 164.8 ps at SS and 133.5 ps at FF; lane alone: port register skew 12.3 ps | r12, r11, open |
