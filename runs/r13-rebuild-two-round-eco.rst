@@ -116,7 +116,48 @@ level for the split. The stack's clock slew at TT stays open.
 Stack: the ECO without the split
 --------------------------------
 
-(in progress)
+.. list-table:: Stack ECO on the r13 route, commit fe32221 (flow's reading; hold is the worse of SS and FF)
+   :header-rows: 1
+
+   * - round
+     - before
+     - edits
+     - rerouted
+     - after
+   * - ``eco1``
+     - setup -106.5 ps, hold -27.4 ps, 248 slew and load misses, 2 shared ties
+     - 30 TIELO and 39 TIEHI ties, 27 slew buffers on 18 nets, 50 cells resized (+20.1 ps on estimates), 149 hold buffers, 2 delay cells on hold leftovers
+     - 556 nets; markers 5,748, 1,247, 927, 274, 179, 129, 89, 73, 61, 61, 54, 31, 27, 0 (about 55 min)
+     - setup -48.1 ps, hold +5.0 ps, 11 slew and load misses
+   * - ``eco``
+     - as after ``eco1``
+     - 1 slew buffer, 17 cells resized (+20.1 ps on estimates), 5 hold buffers
+     - 64 nets; the route stopped with DRT-1231 on ``u_link_table.g_entry[105].link[7]/SE`` (the same pin as in the session before), the retry freed 846 nets within 5 um, and the markers went 21,447, 5,870, ... 77, 32, 27, 26, 26, 7, 7, 7, 7, 7, 6, 6 (still running when this record was written)
+     - 
+
+The first round's database went on to final files, GDS and views in a
+scratch folder, and ``signoff run signoff/fla_stack.toml`` (whole, not
+recorded) ran there on commit fe32221. It ends SIGNOFF FAIL with 25 checks
+passed, slack failed (on the stale hold row and the setup miss) and clocks
+and electrical open under their pending rows:
+
+.. list-table:: Stack sign-off after the first ECO round, r13 (scratch)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -48.1 ps at SS on 91 of 19,457 endpoints (TNS -2.376 ns), ``u_pool_table.fetch_slot[1]`` to ``g_pool[15].g_used.next_slot[4]``; hold passes at every corner in both modes, so the pending row for the scan inputs' hold at SS is stale and was removed
+   * - clocks
+     - clock slew at TT 218.4 ps on 3,495 of 9,175 register clock pins (limit 60 ps)
+   * - electrical
+     - 7 pins over 320 ps at SS (worst 324.2 ps, link-table data inputs ``g_entry[436].link[1]/D``), 4 at FF (worst 323.6 ps); the tie cell's 384 ps of r12 is gone
+   * - passed
+     - 25: lock, size, structure, placement, design, crossings, equiv, lvs, grid, parasitics, corners, power, routing, coverage, macros, bench, exceptions, constrained, sdc, ir, rtl, gatesim, drc, mutants, record
+
+The hold buffers that the first round added at SS took the two scan inputs of
+r12 from -7.6 ps to a pass. The setup miss is the r12 path again: the repair
+reads +20.1 ps on its estimates and the reroute gives back 68 ps.
 
 Top on the stack's route-stage views (scratch)
 ----------------------------------------------
@@ -159,3 +200,15 @@ CI
 
 ``.ci/run`` in a fresh clone of commit 1d93814 with an empty HOME: 17 steps
 passed, none failed (the stack's flow step 571 s).
+
+Not run
+-------
+
+- The stack's second ECO round had not ended when this record was written,
+  so its final files, sign-off and project checks on the committed flow's
+  result are missing; the figures above are those of the first round.
+- The top on the partitions' final views, and the top's ECO with eight
+  reroute passes and the slew margin (commits ab450e5 and e743669).
+- The whole sign-off of the scratch top of r13 (only slack, clocks,
+  electrical and IR ran), and the flat timing on the r13 databases; the flat
+  timing figures stay those of r12.

@@ -15,32 +15,35 @@ register ring, 17 SRAMs in all.
 
 ![Stack after its ECO](runs/img/fla_stack_final.png)
 
-![Top after five detailed-route passes, markers in cyan](runs/img/fla_top_route_final.png)
+![Top after its ECO, scratch run on estimated views](runs/img/fla_top_route_final.png)
 
 The top after its clock tree (run r09, a scratch run on the stack's view from
 global route): lanes 0 to 3 along the south edge, the stack partition north of
 lanes 1 to 3 and 11.7 um east of the monitor keep-out (red) above lane 1, the
 quota SRAM in the top's own region to the west. Below it, the routed lane of
-run r11, with its two memories low so that the band under the top's pins on the
+run r13, with its two memories low so that the band under the top's pins on the
 north edge is 17.2 um tall, and the stack's final database of run r12 (its
 r10 route after the ECO), its eight banks in two columns at each end and the
-logic between them. Last,
-the top after five passes of its detailed route (r12, scratch, estimated
-views), with the 1,379 markers left in cyan, nearly all of them in the
-channel between the stack's west end and lane 2.
+logic between them. Last, the top after its ECO (r13, scratch, on the lane's
+final views and the stack's route-stage views): strip repeaters and top
+cells along the channel under the stack, the partitions as their abstracts.
+The picture does not show the 5,221 router markers that the ECO's three
+reroute passes left.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst`. RTL freeze stands at
 commit eb6d5b0 (run r09): from there an RTL change needs a reason from a
 report, a review finding or a failing test. The top's bench is that of commit
-b93bf67, the stack's port bench that of 8c627cf. The lane's layout figures
-are from its whole sign-off run on commit 32d5b6b (run r11, ECO of the flow of
-72bafb4 on the r10 route), the stack's from its whole sign-off run on commit
-7acfc90 (run r12, the ECO of that commit on the r10 route of commit d98b77d),
-and the top's from scratch runs on estimated views (r10 to r12). The SRAMs have typical-only Liberty views (derated 10% in
-the constraints), so every timing and power figure that passes through them
-is an estimate.
+b93bf67, the stack's port bench that of 8c627cf. Every level was rebuilt from
+RTL in r13 on a new build machine. The lane's layout figures are from its
+whole sign-off run on commit 3481256 (r13). The stack's come from r13 (route
+and the first ECO round of commit fe32221, signed off in a scratch folder, not
+recorded) and, where r13 did not run them, from its whole sign-off run of r12
+on commit 7acfc90. The top's come from scratch runs on estimated views (r12,
+r13). The SRAMs have typical-only Liberty views (derated 10% in the
+constraints), so every timing and power figure that passes through them is an
+estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,16 +58,16 @@ is an estimate.
 | lane sign-off timing, routed | setup and hold at least 0 | setup +16.9 ps at SS, hold +5.9 ps | r13 |
 | lane routing, DRC, LVS | clean | clean (0 router markers, kit deck and LVS pass) | r13 |
 | lane power and static IR drop | drop at most 0.5% | 20.23 mW, 0.35% | r13 |
-| stack setup WNS at global route | | -1.6 ps (TNS -2.8 ps), no overflow | r10 |
-| stack sign-off timing, routed | setup and hold at least 0 | setup -42.2 ps at SS (80 endpoints), hold -7.6 ps at SS (2 scan inputs), hold at FF met | r12, open |
-| stack routing, DRC, LVS, IR | clean | 0 router markers after the ECO, drc (53 sampled windows), lvs and ir pass; 81.6 mW | r12 |
-| top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | met at global route (r12: lanes at most 299.8 ps, own flops 461.0 to 535.8 ps); extracted after routing, own flops from 417.1 ps and lane 3 at 312.9 ps (estimates on scratch views) | r12, open |
-| hold buffers under 10% of cell area | | lane 7.17% (final), stack 5.85% (final), top 5.73% (tree, scratch, r09) | r13, r12; top final open |
-| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final) | r13, r12 |
+| stack setup WNS at global route | | -1.6 ps (TNS -2.8 ps), no overflow | r10, r13 |
+| stack sign-off timing, routed | setup and hold at least 0 | setup -48.1 ps at SS (91 endpoints), hold met at every corner | r13 (scratch sign-off of the first ECO round), open |
+| stack routing, DRC, LVS, IR | clean | 0 router markers after the ECO, lvs, routing and ir pass (r13 first round); drc passed in r12 | r13, r12 |
+| top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | met at the tree stage on scratch views (r13: lanes 277.1 to 298.2 ps, stack 239.9 ps, own flops 479.7 to 536.8 ps); sign-off's clocks check passed on that scratch top after its ECO | r13 (estimates), open |
+| hold buffers under 10% of cell area | | lane 7.17% (final), stack 5.85% (final, r12), top 6.12% (scratch, estimated views, after its ECO) | r13, r12, r13; top on final views open |
+| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final), top 4.6% (scratch) | r13, r12, r13 |
 | starting utilization | lane 54%, stack 52% | 54.6%, 52.4% | r10 |
 | channels between partitions | at most 12 um | 10.8 um lanes, 11.6 um stack | r04 |
 | clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | flat timing on routed databases (top a scratch route): insertion 617.3 ps at SS, skew 164.8 ps at SS and 133.5 ps at FF; lane alone: port register skew 12.3 ps | r12, r11, open |
-| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS (r11); stack: whole run after its ECO ends SIGNOFF FAIL with 24 checks passed (lvs, drc, routing, ir, power at 81.6 mW among them), electrical failed on 22 slew pins and slack and clocks open; top (scratch, estimated views, no ECO): SIGNOFF FAIL with 18 checks passed, among them clocks, power and bench, and slack (hold -45.5 ps at FF), electrical, routing, drc, lvs and ir failed | r11, r12, open |
+| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS (r13); stack: SIGNOFF FAIL after the first ECO round (slack, clocks, electrical; scratch, r13); top: only scratch runs on estimated views (r13: slack, clocks and IR pass after its ECO, electrical fails on 5 pins; r12: whole run, 18 checks passed) | r13, r12, open |
 
 ## What is closed and what is open
 
@@ -78,18 +81,25 @@ Closed:
   workload run meets the throughput and latency goals. It builds in under a
   minute. The stack also has a port bench of its own (two runs). Mutants and
   coverage run in CI (`.ci/run`), which passed all 17 of its steps in a fresh
-  clone of commit 5b01283 with an empty HOME (1,029 s for the stack's flow
-  step); the commits after it change only the README and the run records.
+  clone of commit 1d93814 with an empty HOME (r13, 571 s for the stack's flow
+  step); the commits after it change the ECO scripts, which CI does not run,
+  the README and the run records.
 - The project's own checks (`make checks`), each seen failing on its planted
-  fault (`make check-cases`). On the lane's and the stack's final databases
-  the hold-buffer, SLVT, utilization and scan-flush checks pass (r11, r12),
-  and the four-state check passes (r10).
+  fault (`make check-cases`). On the lane's final database of r13 the
+  hold-buffer (7.17%), SLVT (9.6%), utilization (54.6%), scan-flush and
+  four-state checks pass; on the stack's of r12 the first four passed.
+- Every stage of the lane and of the stack up to the detailed route repeats
+  its earlier result exactly on a new build machine at the Makefile's fixed
+  thread counts (r13).
 - The lane goes from RTL to GDS with the project's stages, and its whole
-  `signoff run signoff/fla_lane.toml --record` on commit 32d5b6b ends SIGNOFF
-  PASS with 27 checks passed (run r11, its ECO run again on the flow of
-  72bafb4), with 15.6 ps of setup and 5.1 ps of hold. The hold is within the
+  `signoff run signoff/fla_lane.toml --record` on commit 3481256 ends SIGNOFF
+  PASS with 27 checks passed (run r13, rebuilt from RTL with the two-round
+  ECO), with 16.9 ps of setup and 5.9 ps of hold. The hold is within the
   4 to 6 ps by which hold inside a block reads worse in flat timing, so the
   flat timing must confirm it. `runs/signoff.csv` holds that run's figures.
+  Commit fe32221 changed only the stack's part of the ECO script, which the
+  lane never takes, but its stamp makes a later build redo the lane's ECO;
+  that rebuild has not been run.
 - `make handoff-fla_lane` (and `fla_stack`) builds a partition's GDS, LEF,
   Liberty at each corner, netlist, SPEF and SDC. `make signoff` builds every
   level and runs each level's whole sign-off and every project check.
@@ -99,62 +109,72 @@ Open (see `signoff/pending` and `runs/index.rst`):
 - The design is not signed off: the stack's whole `signoff run` after its
   ECO fails (below), and the top has no sign-off run on the partitions' final
   views.
-- The stack's routed database is that of r10 (flow of commit d98b77d: global
-  route -1.6 ps with no overflow, detailed route at zero markers in twelve
-  passes, 3 h 01 min with eight threads), whose stages are unchanged in the
-  current flow. The ECO of commit 7acfc90 (r12) repaired it in its own reading
-  to +20.1 ps of setup with 27 slew buffers and 149 hold buffers, and rerouted
-  491 nets to zero markers in eleven passes (1 h 30 min). Its whole
-  `signoff run --record` on 7acfc90 ends SIGNOFF FAIL with 24 checks passed,
-  lvs, drc, routing, ir and power among them:
-  - slack: setup -42.2 ps at SS on 80 endpoints, the fetch register's read of
-    the link table into the pools' next slots, of which 41 ps is clock skew
-    between the two registers; hold -7.6 ps at SS on two scan inputs fed from
-    `scan_in[2]`, since the flow repairs hold at FF only;
-  - clocks: clock slew at TT of 218.3 ps against 60 ps on 3,491 of 9,175
+- The stack was rebuilt from RTL in r13 (route: 0 markers after twelve passes,
+  58 min with eight threads, the same as r10). The first ECO round repaired
+  248 slew and load misses, gave each of the 69 loads of the two shared ties
+  a tie of its own, added 149 hold buffers and 2 delay cells at SS and FF,
+  and rerouted 556 nets to zero markers in fifteen passes. Its final files,
+  GDS and views were written in a scratch folder, and the whole `signoff run`
+  there (not recorded) ends SIGNOFF FAIL with 25 checks passed, drc, lvs,
+  routing, ir, power and mutants among them:
+  - slack: setup -48.1 ps at SS on 91 endpoints (TNS -2.376 ns), the fetch
+    register's read of the link table into the pools' next slots, of which
+    about 41 ps is clock skew between the two registers (r12); hold passes at
+    every corner, so the row for the scan inputs' hold at SS is gone;
+  - clocks: clock slew at TT of 218.4 ps against 60 ps on 3,495 of 9,175
     register clock pins, the link table's. An entry's nine registers sit
     beside their bits' read trees, up to 57.5 by 54.0 um apart, so one gate's
     net carries 38.7 fF of wire (r10);
-  - electrical: 22 pins over the 320 ps slew limit at SS, worst 384 ps on the
-    inputs of 30 port buffers that one tie cell drives along 75 um of the
-    north edge.
+  - electrical: 7 pins over the 320 ps slew limit at SS, worst 324.2 ps on
+    link-table data inputs, and 4 at FF; the tie cell's 384 ps of r12 is gone.
+  The second round (repair on the first round's extracted parasitics: 17
+  cells resized, 1 slew buffer, 5 hold buffers) was still rerouting when this
+  was written, at 7 markers after 27 passes; its result is not in.
 - Splitting the small clock gates fixes the clock slew estimate wherever it is
   done, but costs timing: at the tree stage 146 ps at global route (r10), on
   the routed block a reroute that did not converge (r11), and after global
   placement (commit 93db3f1, not enabled) -124.0 ps of setup and -112.0 ps of
   hold at global route against -1.6 and -24.1 ps (r12). With clock nets
   allowed on M2 to M5 that global route read -67.6 ps, so the clock layers
-  explain about half of the loss. The next candidates are trees under the
-  gates with their branches balanced, or enable flops in place of the
-  per-entry gates (after freeze, with the r10 to r12 reports as the reason).
-- The ECO stage locks unchanged cells and routes again only the nets whose
-  pins changed or moved, and runs on slew and load misses and on slack under
-  5 ps of setup or 6 ps of hold. Its global guides come from a global route of
-  a copy without wires in a session of its own, since the router counts routed
-  wires as blockages and the routed block's own guides stopped the repair with
-  GRT-0703 (r12). Its repair still reads 62 ps better than the routed result
-  on the stack. The lane's signed-off database comes from the ECO script of
-  commit 72bafb4 (incremental guides, no hold-leftover step). Run through the
-  current script in a scratch folder, the lane read +10.3 ps of setup and
-  +5.8 ps of hold after its reroute (r12), but that database was not carried
-  on to sign-off.
+  explain about half of the loss. In the ECO on the routed stack (r13), a
+  buffer for each group of at most three registers within 30 um (1,813
+  buffers, 485 pad buffers out) left 38,373 router markers after four passes
+  of its reroute (1 h 10 min), and the run was stopped; no level takes the
+  split now. The next candidates are stronger gates, trees under the gates
+  with their branches balanced, or enable flops in place of the per-entry
+  gates (after freeze, with the r10 to r13 reports as the reason).
+- The ECO stage runs in two rounds (`eco1` from the route, `eco` from
+  `eco1`), each on the parasitics extracted from the round before. It locks
+  unchanged cells and routes again only the nets whose pins changed or moved,
+  and runs on slew and load misses, shared ties and slack under 5 ps of setup
+  or 6 ps of hold at SS or FF. Its global guides come from a global route of
+  a copy without wires in a session of its own (r12). It reads the
+  constraints after the extracted parasitics, so that the port delays count
+  from the same register as in sign-off. When the router stops on a pin
+  without an access point (DRT-1231), the nets of the cells within 5 um of it
+  come off and the route starts again; in the stack's second round of r13
+  that freed 846 nets and the route went on. The repair still reads better
+  than the routed result: on the stack by 62 ps in r12 and by 68 ps in the
+  first round of r13 (+20.1 ps on estimates, -48.1 ps after the reroute).
+- Every reroute after an ECO session reloads the routed database and starts
+  from far more markers than the nets it changed would explain (the stack's
+  second round: 21,447 after the first pass for 64 changed and 846 freed
+  nets; the lane's: 104 for 4 nets), and the stack's link-table pin
+  `g_entry[105].link[7]/SE` has no access point in every reroute from an
+  ECO's database. The cause is not known.
 - The top has been routed, streamed and signed off only in scratch runs on
-  estimated views (r12: the lane's r11 views, the stack's tree-stage views and
-  its r10 stream). A buffer in the strip under the lanes for each long
-  two-pin channel net with slack to spare (736) and a further reserve in the
-  channel under the stack (commit 4b1f77a) brought every latency window back
-  at global route and the markers to 1,379 after five passes, 1,304 of them
-  in the channel between the stack's west end and lane 2, which keeps no
-  further reserve. The committed route stops after five passes, and the top
-  has no ECO stage yet: its routed database goes on to fill unchanged. The
-  whole `signoff run` of that scratch top ends SIGNOFF FAIL with 18 checks
-  passed. It misses hold by up to 45.5 ps at FF on ports into partition pins
-  (no ECO), has 295 slew misses on the `scan_en` port's net, 1,362 router
-  markers with 390 shorts and 57 LVS shorts (one between VDD and VSS) in
-  that channel, 217 DRC markers in the sampled windows, 2.77% of IR drop at
-  lane 3 against 2.5%, and 9 differences between the lane LEF that the
-  floorplan read and the current one. After extraction the own registers'
-  clock starts 42.9 ps before its window and lane 3's pin is 7.9 ps late.
+  estimated views. In r13 (stack views from its route stage, before any ECO)
+  strip repeaters now also take the far sinks of multi-sink channel nets
+  (1,025 of 1,363), the channel keeps one reserve, and eight route passes
+  left 9 markers (r12: 1,379 after five). The new ECO stage then buffered
+  147 slew nets and added 732 hold buffers, and its three reroute passes left
+  5,221 markers of 13,701. Sign-off of slack, clocks, electrical and IR on
+  that database passed slack (+12.6 ps setup, +6.4 ps hold), clocks and IR
+  (1.48%), and failed electrical on five pins up to 13 ps over the 320 ps
+  slew limit. The ECO now reroutes for eight passes and repairs slew and load
+  with a 10% margin, twice (commits ab450e5 and e743669), neither yet run.
+  The other checks were not run on that database; r12's whole scratch run
+  failed routing, drc, lvs (57 shorts), IR (2.77%) and a lane LEF compare.
 - The top's tree script repeats helper procedures of the partitions' tree
   script (`sta_pin`, `ungated_leaves`, `mean`, `group_loads`, the scan-enable
   tree), its global route and GDS scripts repeat the partitions' with other
