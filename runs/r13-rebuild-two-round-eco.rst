@@ -201,6 +201,39 @@ CI
 ``.ci/run`` in a fresh clone of commit 1d93814 with an empty HOME: 17 steps
 passed, none failed (the stack's flow step 571 s).
 
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on the lane's final database, the stack's first ECO
+round (scratch final files) and the scratch top after its ECO, each with the
+netlist and parasitics of its own sign-off run:
+
+.. list-table:: Flat timing, r13
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup, worst (TNS)
+     - -58.4 ps (-2,561.8 ps), ``axi_rvalid`` into the stack's refill gate
+     - +207.5 ps
+   * - hold, worst (TNS)
+     - +12.7 ps
+     - -2.2 ps (-12.4 ps), into the stack's return skid and lanes 2 and 3 (r12: -27.4 ps)
+   * - clock insertion, latest of 21,458 sinks (595 ps)
+     - 610.0 ps, a link-table register
+     - 405.7 ps
+   * - skew (100 ps)
+     - 150.1 ps (430.9 to 581.0)
+     - 124.4 ps (261.9 to 386.4)
+   * - windows missed
+     - own registers from 430.9 ps, lane 3 delivered 310.3 ps, stack inside 253.9 to 334.4 ps
+     - own registers from 261.9 ps, lanes inside from 122.4 ps (window from 123), stack inside 157.3 to 219.8 ps
+
+The shift mode gives the same clock misses; its timing passes at SS and
+misses hold by 2.2 ps at FF. The top was built on the stack's route-stage
+views, not on the database that flat timing reads for the stack.
+
 Not run
 -------
 
@@ -210,5 +243,4 @@ Not run
 - The top on the partitions' final views, and the top's ECO with eight
   reroute passes and the slew margin (commits ab450e5 and e743669).
 - The whole sign-off of the scratch top of r13 (only slack, clocks,
-  electrical and IR ran), and the flat timing on the r13 databases; the flat
-  timing figures stay those of r12.
+  electrical and IR ran).

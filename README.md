@@ -66,7 +66,7 @@ estimate.
 | SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final), top 4.6% (scratch) | r13, r12, r13 |
 | starting utilization | lane 54%, stack 52% | 54.6%, 52.4% | r10 |
 | channels between partitions | at most 12 um | 10.8 um lanes, 11.6 um stack | r04 |
-| clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | flat timing on routed databases (top a scratch route): insertion 617.3 ps at SS, skew 164.8 ps at SS and 133.5 ps at FF; lane alone: port register skew 12.3 ps | r12, r11, open |
+| clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | flat timing on routed databases (top a scratch route): insertion 610.0 ps at SS, skew 150.1 ps at SS and 124.4 ps at FF; lane alone: port register skew 12.3 ps | r13, r11, open |
 | sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS (r13); stack: SIGNOFF FAIL after the first ECO round (slack, clocks, electrical; scratch, r13); top: only scratch runs on estimated views (r13: slack, clocks and IR pass after its ECO, electrical fails on 5 pins; r12: whole run, 18 checks passed) | r13, r12, open |
 
 ## What is closed and what is open
@@ -182,14 +182,18 @@ Open (see `signoff/pending` and `runs/index.rst`):
 - The top's M8 and M9 mesh (1.6 um straps every 12.96 um) does not yet follow
   the bump map of the specification, and the drop through the six-row vias to
   the lanes is not checked.
-- Flat timing across the hierarchy ran once on routed databases (r12: the
-  lane of r11, the stack of r12 and the scratch top on estimated views). It
-  misses in both modes at both corners: clock insertion 617.3 ps at SS against
-  595 ps at a link-table register, skew 164.8 ps at SS and 133.5 ps at FF
-  against 100 ps, hold down to -27.4 ps at FF on paths into the lanes and the
-  stack, and the latency windows of the top's own registers, lane 3's pin and
-  the stack's inside. The hold buffers of the top are not measured on a
-  routed database.
+- Flat timing across the hierarchy ran on routed databases in r12 and r13
+  (r13: the lane's final database, the stack's first ECO round and the
+  scratch top on the stack's route-stage views after its ECO). It misses in
+  both modes at both corners: setup -58.4 ps at SS on `axi_rvalid` into the
+  stack's refill gate (TNS -2,561.8 ps with the stack's own misses), hold
+  -2.2 ps at FF on paths into the stack and the lanes (r12 without the top's
+  ECO: -27.4 ps), clock insertion 610.0 ps at SS against 595 ps at a
+  link-table register, skew 150.1 ps at SS and 124.4 ps at FF against
+  100 ps, and the latency windows of the top's own registers (from 430.9 ps
+  at SS), lane 3's pin (310.3 ps at SS) and the partitions' inside. The top
+  in it was built on other stack views than the stack database it reads, so
+  its figures hold for this combination only.
 - Mutants that survive without a test, each for a stated reason (stack 16,
   90, 92, 93 and 96 are caught by the stack's port bench since r11):
   - stack 4, a lost reset of the spill search register, which reloads every
