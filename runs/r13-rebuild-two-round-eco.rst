@@ -113,6 +113,13 @@ The markers fell far slower than in the block's own first route (38,007,
 11,523, 10,557, 1,618), so the run was stopped, and commit fe32221 names no
 level for the split. The stack's clock slew at TT stays open.
 
+An earlier attempt of the same split on r12's final stack database, on the
+build machine that was replaced, stopped with DRT-1231 on
+``u_link_table.g_entry[105].link[7]/SE`` about 8 minutes into its reroute. Its
+fallback then took every wire off, and the whole route that followed had
+58,303 markers after its first pass (44 min with eight threads) when that
+machine went down. That led to the targeted retry in ``flow/eco_route.tcl``.
+
 Stack: the ECO without the split
 --------------------------------
 
@@ -132,7 +139,7 @@ Stack: the ECO without the split
    * - ``eco``
      - as after ``eco1``
      - 1 slew buffer, 17 cells resized (+20.1 ps on estimates), 5 hold buffers
-     - 64 nets; the route stopped with DRT-1231 on ``u_link_table.g_entry[105].link[7]/SE`` (the same pin as in the session before), the retry freed 846 nets within 5 um, and the markers went 21,447, 5,870, ... 77, 32, 27, 26, 26, 7, 7, 7, 7, 7, 6, 6 (still running when this record was written)
+     - 64 nets; the route stopped with DRT-1231 on ``u_link_table.g_entry[105].link[7]/SE`` (the same pin as in the earlier attempt below), the retry freed 846 nets within 5 um, and the markers went 21,447, 5,870, ... 77, 32, 27, 26, 26, 7, 7, 7, 7, 7, 6, 6 (still running when this record was written)
      - 
 
 The first round's database went on to final files, GDS and views in a
