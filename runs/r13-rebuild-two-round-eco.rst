@@ -139,7 +139,7 @@ Stack: the ECO without the split
    * - ``eco``
      - as after ``eco1``
      - 1 slew buffer, 17 cells resized (+20.1 ps on estimates), 5 hold buffers
-     - 64 nets; the route stopped with DRT-1231 on ``u_link_table.g_entry[105].link[7]/SE`` (the same pin as in the earlier attempt below), the retry freed 846 nets within 5 um, and the markers went 21,447, 5,870, ... 77, 32, 27, 26, 26, 7, 7, 7, 7, 7, 6, 6 (still running when this record was written)
+     - 64 nets; the route stopped with DRT-1231 on ``u_link_table.g_entry[105].link[7]/SE`` (the same pin as in the earlier attempt below), the retry freed 846 nets within 5 um, and the markers went 21,447, 5,870, ... 77, 32, 27, 26, 26, 7, 7, 7, 7, 7, 6, 6, ... 1 from about the 40th pass on; stopped after 46 passes (2 h 10 min), one pass alone taking 21 min
      - 
 
 The first round's database went on to final files, GDS and views in a
@@ -244,9 +244,11 @@ views, not on the database that flat timing reads for the stack.
 Not run
 -------
 
-- The stack's second ECO round had not ended when this record was written,
-  so its final files, sign-off and project checks on the committed flow's
-  result are missing; the figures above are those of the first round.
+- The stack's second ECO round was stopped with one marker left after 46
+  of its 64 passes, so the committed flow has no final stack database from
+  this run, and its sign-off and project checks on that result are missing;
+  the figures above are those of the first round. The route's pass limit
+  lets one marker hold the stage for hours.
 - The top on the partitions' final views, and the top's ECO with eight
   reroute passes and the slew margin (commits ab450e5 and e743669).
 - The whole sign-off of the scratch top of r13 (only slack, clocks,

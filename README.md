@@ -128,8 +128,10 @@ Open (see `signoff/pending` and `runs/index.rst`):
   - electrical: 7 pins over the 320 ps slew limit at SS, worst 324.2 ps on
     link-table data inputs, and 4 at FF; the tie cell's 384 ps of r12 is gone.
   The second round (repair on the first round's extracted parasitics: 17
-  cells resized, 1 slew buffer, 5 hold buffers) was still rerouting when this
-  was written, at 7 markers after 27 passes; its result is not in.
+  cells resized, 1 slew buffer, 5 hold buffers) was stopped with one marker
+  left after 46 of its 64 reroute passes (2 h 10 min; one pass took 21 min),
+  so `make` gives no final stack database in the time of one build yet: the
+  reroute's pass limit lets one marker hold the stage for hours.
 - Splitting the small clock gates fixes the clock slew estimate wherever it is
   done, but costs timing: at the tree stage 146 ps at global route (r10), on
   the routed block a reroute that did not converge (r11), and after global
