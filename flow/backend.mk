@@ -1,5 +1,14 @@
 ROUTE_STAGES = cts grt route eco
 
+# The ECO round that the final files start from. The lane takes both rounds.
+# The stack takes the first alone: its second round (run r13: 17 cells
+# resized, 1 slew buffer, 5 hold buffers on 64 nets) was still rerouting after
+# 46 passes and two hours, held by one marker, where the first ended at zero
+# markers; the stack's remaining misses (clock skew on its setup path, clock
+# slew under the link table's gates) are not a repair round's to fix.
+ECO_LAST_fla_lane = eco
+ECO_LAST_fla_stack = eco1
+
 # KIT VIEWS FOR THE STREAM
 VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -39,12 +48,12 @@ build/$(1)/eco.odb: build/$(1)/eco.sha
 	$$(call RUN,$(1)) ECO_FROM=eco1 ECO_TO=eco $$(OPENROAD) flow/eco.tcl 2>&1 | tee build/$(1)/eco.log
 
 # FILL AND FINAL FILES
-build/$(1)/final.sha: build/$(1)/eco.odb FORCE
+build/$(1)/final.sha: build/$(1)/$(ECO_LAST_$(1)).odb FORCE
 	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/final.tcl
 
 build/$(1)/final.odb build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef build/$(1)/final.sdc &: \
   build/$(1)/final.sha
-	$$(call RUN,$(1)) $$(OPENROAD) flow/final.tcl 2>&1 | tee build/$(1)/final.log
+	$$(call RUN,$(1)) FINAL_FROM=$(ECO_LAST_$(1)) $$(OPENROAD) flow/final.tcl 2>&1 | tee build/$(1)/final.log
 
 # GDS
 build/$(1)/gds.sha: build/$(1)/final.def FORCE

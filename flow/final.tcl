@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_stage eco
+# FINAL_FROM names the ECO round to start from (flow/backend.mk).
+load_stage $::env(FINAL_FROM)
 
 # FILL
 # Plain fillers only. The DECAP cells carry M1 shapes that can break spacing

@@ -31,7 +31,7 @@ build/fla_top/final.sha: build/fla_top/eco.odb $(TOP_VIEWS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_fla_top) $(call COMMON_SCRIPTS,fla_top) flow/final.tcl
 
 build/fla_top/final.odb build/fla_top/final.v build/fla_top/final.def build/fla_top/final.spef &: build/fla_top/final.sha
-	$(call RUN,fla_top) $(OPENROAD) flow/final.tcl 2>&1 | tee build/fla_top/final.log
+	$(call RUN,fla_top) FINAL_FROM=eco $(OPENROAD) flow/final.tcl 2>&1 | tee build/fla_top/final.log
 
 # GDS
 # Each partition's own stream replaces its abstract.
