@@ -29,15 +29,15 @@ fla_stack,bench_refill_free_per_kcycle,622
 fla_stack,bench_refill_reads_in_window,148
 fla_stack,bench_window_end_ns,3773
 fla_stack,bench_window_start_ns,1498
-fla_stack,cell_area_um2,8011.75
+fla_stack,cell_area_um2,8015.4
 fla_stack,core_area_um2,23350.4
 fla_stack,die_area_um2,24077.3
 fla_stack,excepted_endpoints,0
 fla_stack,exceptions,2
-fla_stack,hold_slack_ns,-0.007604
+fla_stack,hold_slack_ns,0.004958
 fla_stack,period_ns,1.111
-fla_stack,power_mw,81.6005
-fla_stack,setup_slack_ns,-0.042195
+fla_stack,power_mw,81.6004
+fla_stack,setup_slack_ns,-0.04805
 fla_stack,synth_cells,47554
 fla_stack,timed_endpoints,40326
-fla_stack,wire_length_um,540221
+fla_stack,wire_length_um,540002
