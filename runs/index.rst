@@ -351,3 +351,21 @@ record beside this file.
      - 
      - 5,221
      - 2,705.9 (global route)
+   * - r14
+     - ``fla_stack``
+     - final files from the first ECO round, whole sign-off recorded on 960087d (SIGNOFF OPEN, 24 checks passed)
+     - -48.1
+     - -2,376
+     - +5.0
+     - 
+     - 0
+     - 8,015.4
+   * - r14
+     - ``fla_top``
+     - on the final views: tree and global route; the detailed route was cut off by a machine shutdown after two passes
+     - +48.4 (global route)
+     - 
+     - -34.2 (global route)
+     - 
+     - 2,577 (second pass)
+     - 2,703.5

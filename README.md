@@ -37,10 +37,9 @@ commit eb6d5b0 (run r09): from there an RTL change needs a reason from a
 report, a review finding or a failing test. The top's bench is that of commit
 b93bf67, the stack's port bench that of 8c627cf. Every level was rebuilt from
 RTL in r13 on a new build machine. The lane's layout figures are from its
-whole sign-off run on commit 3481256 (r13). The stack's come from r13 (route
-and the first ECO round of commit fe32221, signed off in a scratch folder, not
-recorded) and, where r13 did not run them, from its whole sign-off run of r12
-on commit 7acfc90. The top's come from scratch runs on estimated views (r12,
+whole sign-off run on commit 3481256 (r13). The stack's come from its whole sign-off run on
+commit 960087d (r14, recorded: its r13 route and first ECO round), and the
+figures of its route and ECO from r13. The top's come from scratch runs on estimated views (r12,
 r13). The SRAMs have typical-only Liberty views (derated 10% in the
 constraints), so every timing and power figure that passes through them is an
 estimate.
@@ -59,15 +58,15 @@ estimate.
 | lane routing, DRC, LVS | clean | clean (0 router markers, kit deck and LVS pass) | r13 |
 | lane power and static IR drop | drop at most 0.5% | 20.23 mW, 0.35% | r13 |
 | stack setup WNS at global route | | -1.6 ps (TNS -2.8 ps), no overflow | r10, r13 |
-| stack sign-off timing, routed | setup and hold at least 0 | setup -48.1 ps at SS (91 endpoints), hold met at every corner | r13 (scratch sign-off of the first ECO round), open |
-| stack routing, DRC, LVS, IR | clean | 0 router markers after the ECO, lvs, routing and ir pass (r13 first round); drc passed in r12 | r13, r12 |
+| stack sign-off timing, routed | setup and hold at least 0 | setup -48.1 ps at SS (91 endpoints, TNS -2.376 ns), hold +5.0 ps at FF | r14, open |
+| stack routing, DRC, LVS, IR | clean | 0 router markers after the first ECO round; drc, lvs, routing and ir pass | r14 |
 | top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | met at the tree stage on scratch views (r13: lanes 277.1 to 298.2 ps, stack 239.9 ps, own flops 479.7 to 536.8 ps); sign-off's clocks check passed on that scratch top after its ECO | r13 (estimates), open |
-| hold buffers under 10% of cell area | | lane 7.17% (final), stack 5.85% (final, r12), top 6.12% (scratch, estimated views, after its ECO) | r13, r12, r13; top on final views open |
-| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final), top 4.6% (scratch) | r13, r12, r13 |
+| hold buffers under 10% of cell area | | lane 7.17% (final), stack 5.86% (final, r14), top 6.12% (scratch, estimated views, after its ECO) | r13, r12, r13; top on final views open |
+| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final), top 4.6% (scratch) | r13, r14, r13 |
 | starting utilization | lane 54%, stack 52% | 54.6%, 52.4% | r10 |
 | channels between partitions | at most 12 um | 10.8 um lanes, 11.6 um stack | r04 |
 | clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | flat timing on routed databases (top a scratch route): insertion 610.0 ps at SS, skew 150.1 ps at SS and 124.4 ps at FF; lane alone: port register skew 12.3 ps | r13, r11, open |
-| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS (r13); stack: SIGNOFF FAIL after the first ECO round (slack, clocks, electrical; scratch, r13); top: only scratch runs on estimated views (r13: slack, clocks and IR pass after its ECO, electrical fails on 5 pins; r12: whole run, 18 checks passed) | r13, r12, open |
+| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS (r13); stack: SIGNOFF OPEN on commit 960087d, 24 checks passed, slack, clocks and electrical listed (r14); top: only scratch runs on estimated views (r13: slack, clocks and IR pass after its ECO, electrical fails on 5 pins; r12: whole run, 18 checks passed) | r13, r12, open |
 
 ## What is closed and what is open
 
@@ -81,13 +80,13 @@ Closed:
   workload run meets the throughput and latency goals. It builds in under a
   minute. The stack also has a port bench of its own (two runs). Mutants and
   coverage run in CI (`.ci/run`), which passed all 17 of its steps in a fresh
-  clone of commit 1d93814 with an empty HOME (r13, 571 s for the stack's flow
-  step); the commits after it change the ECO scripts, which CI does not run,
-  the README and the run records.
+  clone of commit 960087d with an empty HOME (r14); the commits after it
+  change the README and the run records.
 - The project's own checks (`make checks`), each seen failing on its planted
   fault (`make check-cases`). On the lane's final database of r13 the
   hold-buffer (7.17%), SLVT (9.6%), utilization (54.6%), scan-flush and
-  four-state checks pass; on the stack's of r12 the first four passed.
+  four-state checks pass; on the stack's of r14 they pass too (5.86%, 7.8%,
+  52.4%, 10 chains flushed).
 - Every stage of the lane and of the stack up to the detailed route repeats
   its earlier result exactly on a new build machine at the Makefile's fixed
   thread counts (r13).
@@ -98,25 +97,26 @@ Closed:
   4 to 6 ps by which hold inside a block reads worse in flat timing, so the
   flat timing must confirm it. `runs/signoff.csv` holds that run's figures.
   Commit fe32221 changed only the stack's part of the ECO script, which the
-  lane never takes, but its stamp makes a later build redo the lane's ECO;
-  that rebuild has not been run.
+  lane never takes; its stamp made r14 redo the lane's ECO, whose database,
+  DEF and netlist came out byte-identical to r13's, so that record stands.
 - `make handoff-fla_lane` (and `fla_stack`) builds a partition's GDS, LEF,
   Liberty at each corner, netlist, SPEF and SDC. `make signoff` builds every
   level and runs each level's whole sign-off and every project check.
 
 Open (see `signoff/pending` and `runs/index.rst`):
 
-- The design is not signed off: the stack's whole `signoff run` after its
-  ECO fails (below), and the top has no sign-off run on the partitions' final
-  views.
+- The design is not signed off: the stack's whole `signoff run` ends
+  SIGNOFF OPEN on three listed misses (below), and the top has no sign-off
+  run on the partitions' final views.
 - The stack was rebuilt from RTL in r13 (route: 0 markers after twelve passes,
   58 min with eight threads, the same as r10). The first ECO round repaired
   248 slew and load misses, gave each of the 69 loads of the two shared ties
   a tie of its own, added 149 hold buffers and 2 delay cells at SS and FF,
-  and rerouted 556 nets to zero markers in fifteen passes. Its final files,
-  GDS and views were written in a scratch folder, and the whole `signoff run`
-  there (not recorded) ends SIGNOFF FAIL with 25 checks passed, drc, lvs,
-  routing, ir, power and mutants among them:
+  and rerouted 556 nets to zero markers in fifteen passes. Since commit
+  960087d the stack's final files start from that round. Its whole
+  `signoff run signoff/fla_stack.toml --record` on that commit ends SIGNOFF
+  OPEN with 24 checks passed, drc, lvs, routing, ir, power and mutants among
+  them (r14):
   - slack: setup -48.1 ps at SS on 91 endpoints (TNS -2.376 ns), the fetch
     register's read of the link table into the pools' next slots, of which
     about 41 ps is clock skew between the two registers (r12); hold passes at
@@ -128,10 +128,9 @@ Open (see `signoff/pending` and `runs/index.rst`):
   - electrical: 7 pins over the 320 ps slew limit at SS, worst 324.2 ps on
     link-table data inputs, and 4 at FF; the tie cell's 384 ps of r12 is gone.
   The second round (repair on the first round's extracted parasitics: 17
-  cells resized, 1 slew buffer, 5 hold buffers) was stopped with one marker
-  left after 46 of its 64 reroute passes (2 h 10 min; one pass took 21 min),
-  so `make` gives no final stack database in the time of one build yet: the
-  reroute's pass limit lets one marker hold the stage for hours.
+  cells resized, 1 slew buffer, 5 hold buffers) was stopped in r13 with one
+  marker left after 46 of its 64 reroute passes (2 h 10 min; one pass took
+  21 min), so the stack takes one round; the lane keeps two.
 - Splitting the small clock gates fixes the clock slew estimate wherever it is
   done, but costs timing: at the tree stage 146 ps at global route (r10), on
   the routed block a reroute that did not converge (r11), and after global
