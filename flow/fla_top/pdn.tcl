@@ -19,8 +19,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 3.0
+# The M8 and M9 mesh follows the bump map of the specification (Power grid and
+# bump map): 2.0 um straps, two of a pad's rail under each pad column (M9) and
+# each pad row (M8), 4 um either side of the pads' centres, so that the rails
+# alternate every 20 um. VDD pads stand at x = 15 + 40i (nine columns) and
+# y = 10 + 40j (five rows), VSS pads 20 um further in both directions (nine
+# columns, four rows). A strap's offset is its centre less the core's origin.
+set core_origin 1.08
+foreach {net centre count} {VDD 6 5 VDD 14 5 VSS 26 4 VSS 34 4} {
+  add_pdn_stripe -grid core -layer M8 -nets $net -width 2.0 -pitch 40 \
+    -offset [expr {$centre - $core_origin}] -number_of_straps $count
+}
+foreach {net centre count} {VDD 11 9 VDD 19 9 VSS 31 9 VSS 39 9} {
+  add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 40 \
+    -offset [expr {$centre - $core_origin}] -number_of_straps $count
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
