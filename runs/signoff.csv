@@ -8,18 +8,18 @@ fla_lane,bench_refill_free_per_kcycle,622
 fla_lane,bench_refill_reads_in_window,148
 fla_lane,bench_window_end_ns,3773
 fla_lane,bench_window_start_ns,1498
-fla_lane,cell_area_um2,1713.47
+fla_lane,cell_area_um2,1713.66
 fla_lane,core_area_um2,3499.2
 fla_lane,die_area_um2,3760.47
 fla_lane,excepted_endpoints,0
 fla_lane,exceptions,2
-fla_lane,hold_slack_ns,0.005858
+fla_lane,hold_slack_ns,0.005474
 fla_lane,period_ns,1.111
 fla_lane,power_mw,20.2337
-fla_lane,setup_slack_ns,0.016933
+fla_lane,setup_slack_ns,0.022511
 fla_lane,synth_cells,9732
 fla_lane,timed_endpoints,10030
-fla_lane,wire_length_um,63796.2
+fla_lane,wire_length_um,63852
 fla_stack,bench_alloc_per_kcycle,4000
 fla_stack,bench_cycles,34328
 fla_stack,bench_first_alloc_latency_max,10
