@@ -36,10 +36,11 @@ Figures come from the runs named in `runs/index.rst`. RTL freeze stands at
 commit eb6d5b0 (run r09): from there an RTL change needs a reason from a
 report, a review finding or a failing test. The top's bench is that of commit
 b93bf67, the stack's port bench that of 8c627cf. Every level was rebuilt from
-RTL in r13 on a new build machine. The lane's layout figures are from its
-whole sign-off run on commit 3481256 (r13). The stack's come from its whole sign-off run on
-commit 960087d (r14, recorded: its r13 route and first ECO round), and the
-figures of its route and ECO from r13. The top's come from scratch runs on estimated views (r12,
+RTL in r15 on a new build machine. The lane's layout figures are from its
+whole sign-off run on commit b8c01b5 (r15). The stack's come from its whole
+sign-off run on commit 960087d (r14, recorded), which r15 repeated on commit
+45ab852 with the same figures, and the figures of its route and ECO from r13
+and r15, which agree. The top's come from scratch runs on estimated views (r12,
 r13). The SRAMs have typical-only Liberty views (derated 10% in the
 constraints), so every timing and power figure that passes through them is an
 estimate.
@@ -54,19 +55,19 @@ estimate.
 | mutants caught | 26 of 30, 14 of 20 in control | lane 29/30 and 20/20, stack 29/30 and 19/20 with its port bench (28/30 and 15/20 at a release, where an extra bench does not count), top 30/30 and 18/20 | r09; stack r11 |
 | coverage | 90% of lines and branches | pass at every level; stack 99.2% of lines, 99.1% of branches | CI on 75e83b8, r09 |
 | setup WNS in `func` at SS after placement | at least -56 ps (5% of 1.111 ns) | lane +37.3 ps, stack +19.3 ps, top +178.2 ps | r09, r09, r04 |
-| lane sign-off timing, routed | setup and hold at least 0 | setup +16.9 ps at SS, hold +5.9 ps | r13 |
-| lane routing, DRC, LVS | clean | clean (0 router markers, kit deck and LVS pass) | r13 |
-| lane power and static IR drop | drop at most 0.5% | 20.23 mW, 0.35% | r13 |
+| lane sign-off timing, routed | setup and hold at least 0 | setup +22.5 ps at SS, hold +5.5 ps | r15 |
+| lane routing, DRC, LVS | clean | clean (0 router markers, kit deck and LVS pass) | r15 |
+| lane power and static IR drop | drop at most 0.5% | 20.23 mW, 0.35% | r15 |
 | stack setup WNS at global route | | -1.6 ps (TNS -2.8 ps), no overflow | r10, r13 |
-| stack sign-off timing, routed | setup and hold at least 0 | setup -48.1 ps at SS (91 endpoints, TNS -2.376 ns), hold +5.0 ps at FF | r14, open |
-| stack routing, DRC, LVS, IR | clean | 0 router markers after the first ECO round; drc, lvs, routing and ir pass | r14 |
+| stack sign-off timing, routed | setup and hold at least 0 | setup -48.1 ps at SS (91 endpoints, TNS -2.376 ns), hold +5.0 ps at FF | r14, r15, open |
+| stack routing, DRC, LVS, IR | clean | 0 router markers after the first ECO round; drc, lvs, routing and ir pass | r14, r15 |
 | top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | met at the tree stage on scratch views (r13: lanes 277.1 to 298.2 ps, stack 239.9 ps, own flops 479.7 to 536.8 ps); sign-off's clocks check passed on that scratch top after its ECO | r13 (estimates), open |
-| hold buffers under 10% of cell area | | lane 7.17% (final), stack 5.86% (final, r14), top 6.12% (scratch, estimated views, after its ECO) | r13, r12, r13; top on final views open |
-| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final), top 4.6% (scratch) | r13, r14, r13 |
+| hold buffers under 10% of cell area | | lane 7.18% (final), stack 5.86% (final, r14 and r15), top 6.12% (scratch, estimated views, after its ECO) | r13, r12, r13; top on final views open |
+| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final), top 4.6% (scratch) | r15, r15, r13 |
 | starting utilization | lane 54%, stack 52% | 54.6%, 52.4% | r10 |
 | channels between partitions | at most 12 um | 10.8 um lanes, 11.6 um stack | r04 |
 | clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | flat timing on routed databases (top a scratch route): insertion 610.0 ps at SS, skew 150.1 ps at SS and 124.4 ps at FF; lane alone: port register skew 12.3 ps | r13, r11, open |
-| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS (r13); stack: SIGNOFF OPEN on commit 960087d, 24 checks passed, slack, clocks and electrical listed (r14); top: only scratch runs on estimated views (r13: slack, clocks and IR pass after its ECO, electrical fails on 5 pins; r12: whole run, 18 checks passed) | r13, r12, open |
+| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS on commit b8c01b5 (r15); stack: SIGNOFF OPEN on commit 960087d, 24 checks passed, slack, clocks and electrical listed (r14); top: only scratch runs on estimated views (r13: slack, clocks and IR pass after its ECO, electrical fails on 5 pins; r12: whole run, 18 checks passed) | r13, r12, open |
 
 ## What is closed and what is open
 
@@ -80,25 +81,23 @@ Closed:
   workload run meets the throughput and latency goals. It builds in under a
   minute. The stack also has a port bench of its own (two runs). Mutants and
   coverage run in CI (`.ci/run`), which passed all 17 of its steps in a fresh
-  clone of commit 960087d with an empty HOME (r14); the commits after it
-  change the README and the run records.
+  clone of commit b8c01b5 with an empty HOME (r15).
 - The project's own checks (`make checks`), each seen failing on its planted
-  fault (`make check-cases`). On the lane's final database of r13 the
-  hold-buffer (7.17%), SLVT (9.6%), utilization (54.6%), scan-flush and
-  four-state checks pass; on the stack's of r14 they pass too (5.86%, 7.8%,
-  52.4%, 10 chains flushed).
-- Every stage of the lane and of the stack up to the detailed route repeats
-  its earlier result exactly on a new build machine at the Makefile's fixed
-  thread counts (r13).
+  fault (`make check-cases`). On the lane's final database of r15 the
+  hold-buffer (7.18%), SLVT (9.6%), utilization (54.6%) and scan-flush
+  checks pass; on the stack's of r15 they pass too (5.86%, 7.8%, 52.4%,
+  10 chains flushed), as does the four-state run.
+- On a new build machine (r15) every stage of the stack, its route and ECO
+  included, and of the lane up to global route repeated its earlier results
+  at the Makefile's fixed thread counts. The lane's detailed route at four
+  threads did not (4,790 markers after its first pass against 4,871 in r13),
+  so its later figures changed; the cause was not found.
 - The lane goes from RTL to GDS with the project's stages, and its whole
-  `signoff run signoff/fla_lane.toml --record` on commit 3481256 ends SIGNOFF
-  PASS with 27 checks passed (run r13, rebuilt from RTL with the two-round
-  ECO), with 16.9 ps of setup and 5.9 ps of hold. The hold is within the
+  `signoff run signoff/fla_lane.toml --record` on commit b8c01b5 ends SIGNOFF
+  PASS with 27 checks passed (run r15, rebuilt from RTL with the two-round
+  ECO), with 22.5 ps of setup and 5.5 ps of hold. The hold is within the
   4 to 6 ps by which hold inside a block reads worse in flat timing, so the
   flat timing must confirm it. `runs/signoff.csv` holds that run's figures.
-  Commit fe32221 changed only the stack's part of the ECO script, which the
-  lane never takes; its stamp made r14 redo the lane's ECO, whose database,
-  DEF and netlist came out byte-identical to r13's, so that record stands.
 - `make handoff-fla_lane` (and `fla_stack`) builds a partition's GDS, LEF,
   Liberty at each corner, netlist, SPEF and SDC. `make signoff` builds every
   level and runs each level's whole sign-off and every project check.
@@ -144,8 +143,9 @@ Open (see `signoff/pending` and `runs/index.rst`):
   split now. The next candidates are stronger gates, trees under the gates
   with their branches balanced, or enable flops in place of the per-entry
   gates (after freeze, with the r10 to r13 reports as the reason).
-- The ECO stage runs in two rounds (`eco1` from the route, `eco` from
-  `eco1`), each on the parasitics extracted from the round before. It locks
+- The ECO stage runs in rounds (`eco1` from the route, `eco` from `eco1`),
+  each on the parasitics extracted from the round before; the lane's final
+  files come from the second round, the stack's from the first. It locks
   unchanged cells and routes again only the nets whose pins changed or moved,
   and runs on slew and load misses, shared ties and slack under 5 ps of setup
   or 6 ps of hold at SS or FF. Its global guides come from a global route of
@@ -180,9 +180,6 @@ Open (see `signoff/pending` and `runs/index.rst`):
   script (`sta_pin`, `ungated_leaves`, `mean`, `group_loads`, the scan-enable
   tree), its global route and GDS scripts repeat the partitions' with other
   settings, and its budget reader repeats the flat-timing script's.
-- The top's M8 and M9 mesh (1.6 um straps every 12.96 um) does not yet follow
-  the bump map of the specification, and the drop through the six-row vias to
-  the lanes is not checked.
 - Flat timing across the hierarchy ran on routed databases in r12 and r13
   (r13: the lane's final database, the stack's first ECO round and the
   scratch top on the stack's route-stage views after its ECO). It misses in
