@@ -369,3 +369,30 @@ record beside this file.
      - 
      - 2,577 (second pass)
      - 2,703.5
+   * - r15
+     - ``fla_lane``
+     - rebuilt from RTL on a new machine (a different route), whole sign-off recorded on b8c01b5 (SIGNOFF PASS)
+     - +22.5
+     - 0
+     - +5.5
+     - 
+     - 0
+     - 1,713.7
+   * - r15
+     - ``fla_stack``
+     - rebuilt from RTL, the same route and ECO as r13, whole sign-off on 45ab852 with r14's figures (SIGNOFF OPEN)
+     - -48.1
+     - -2,376
+     - +5.0
+     - 
+     - 0
+     - 8,015.4
+   * - r15
+     - ``fla_top``
+     - on the final views and the bump-map grid: route, ECO, GDS, whole sign-off recorded on bce2699 (SIGNOFF FAIL, every miss then listed)
+     - -12.2
+     - -20.9
+     - +4.5
+     - 
+     - 3,850
+     - 2,824.9
