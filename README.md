@@ -15,7 +15,7 @@ register ring, 17 SRAMs in all.
 
 ![Stack after its ECO](runs/img/fla_stack_final.png)
 
-![Top after its ECO, scratch run on estimated views](runs/img/fla_top_route_final.png)
+![Top after its ECO, on the partitions' final views](runs/img/fla_top_final.png)
 
 The top after its clock tree (run r09, a scratch run on the stack's view from
 global route): lanes 0 to 3 along the south edge, the stack partition north of
@@ -24,11 +24,11 @@ quota SRAM in the top's own region to the west. Below it, the routed lane of
 run r13, with its two memories low so that the band under the top's pins on the
 north edge is 17.2 um tall, and the stack's final database of run r12 (its
 r10 route after the ECO), its eight banks in two columns at each end and the
-logic between them. Last, the top after its ECO (r13, scratch, on the lane's
-final views and the stack's route-stage views): strip repeaters and top
-cells along the channel under the stack, the partitions as their abstracts.
-The picture does not show the 5,221 router markers that the ECO's three
-reroute passes left.
+logic between them. Last, the top after its ECO (r15, on the partitions' final
+views): strip repeaters and top cells along the channel under the stack, the
+partitions as their abstracts, and the M9 straps in pairs under the bump
+columns of the specification. The picture does not show the 3,850 router
+markers that the ECO's eight reroute passes left in that channel.
 
 ## Targets and results
 
@@ -40,8 +40,9 @@ RTL in r15 on a new build machine. The lane's layout figures are from its
 whole sign-off run on commit b8c01b5 (r15). The stack's come from its whole
 sign-off run on commit 960087d (r14, recorded), which r15 repeated on commit
 45ab852 with the same figures, and the figures of its route and ECO from r13
-and r15, which agree. The top's come from scratch runs on estimated views (r12,
-r13). The SRAMs have typical-only Liberty views (derated 10% in the
+and r15, which agree. The top's come from its
+whole sign-off run on commit bce2699 (r15, recorded), on the partitions'
+final views. The SRAMs have typical-only Liberty views (derated 10% in the
 constraints), so every timing and power figure that passes through them is an
 estimate.
 
@@ -61,13 +62,13 @@ estimate.
 | stack setup WNS at global route | | -1.6 ps (TNS -2.8 ps), no overflow | r10, r13 |
 | stack sign-off timing, routed | setup and hold at least 0 | setup -48.1 ps at SS (91 endpoints, TNS -2.376 ns), hold +5.0 ps at FF | r14, r15, open |
 | stack routing, DRC, LVS, IR | clean | 0 router markers after the first ECO round; drc, lvs, routing and ir pass | r14, r15 |
-| top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | met at the tree stage on scratch views (r13: lanes 277.1 to 298.2 ps, stack 239.9 ps, own flops 479.7 to 536.8 ps); sign-off's clocks check passed on that scratch top after its ECO | r13 (estimates), open |
-| hold buffers under 10% of cell area | | lane 7.18% (final), stack 5.86% (final, r14 and r15), top 6.12% (scratch, estimated views, after its ECO) | r13, r12, r13; top on final views open |
-| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final), top 4.6% (scratch) | r15, r15, r13 |
+| top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | met at the tree stage on the final views (lanes 276.8 to 298.1 ps, stack 240.2 ps, own flops 478.4 to 536.1 ps), and sign-off's clocks check passes; flat timing on the routed levels misses (below) | r15, open |
+| hold buffers under 10% of cell area | | lane 7.18% (final), stack 5.86% (final, r14 and r15), top 6.32% (final) | r15 |
+| SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final), top 4.5% (final) | r15, r15, r15 |
 | starting utilization | lane 54%, stack 52% | 54.6%, 52.4% | r10 |
-| channels between partitions | at most 12 um | 10.8 um lanes, 11.6 um stack | r04 |
-| clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | flat timing on routed databases (top a scratch route): insertion 610.0 ps at SS, skew 150.1 ps at SS and 124.4 ps at FF; lane alone: port register skew 12.3 ps | r13, r11, open |
-| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS on commit b8c01b5 (r15); stack: SIGNOFF OPEN on commit 960087d, 24 checks passed, slack, clocks and electrical listed (r14); top: only scratch runs on estimated views (r13: slack, clocks and IR pass after its ECO, electrical fails on 5 pins; r12: whole run, 18 checks passed) | r13, r12, open |
+| channels between partitions | at most 12 um | 6 channels, the widest 11.62 um | r15 |
+| clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | flat timing on the final databases: insertion 616.0 ps at SS, skew 161.3 ps at SS and 132.5 ps at FF; lane alone: port register skew 12.3 ps | r15, r11, open |
+| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS on commit b8c01b5 (r15); stack: SIGNOFF OPEN on commit 960087d, 24 checks passed, slack, clocks and electrical listed (r14); top: SIGNOFF FAIL on commit bce2699, 19 checks passed, every failed item then listed (r15) | r15, r14, open |
 
 ## What is closed and what is open
 
@@ -105,8 +106,8 @@ Closed:
 Open (see `signoff/pending` and `runs/index.rst`):
 
 - The design is not signed off: the stack's whole `signoff run` ends
-  SIGNOFF OPEN on three listed misses (below), and the top has no sign-off
-  run on the partitions' final views.
+  SIGNOFF OPEN on three listed misses, and the top's SIGNOFF FAIL on the
+  partitions' final views (r15; its failed items are now listed, below).
 - The stack was rebuilt from RTL in r13 (route: 0 markers after twelve passes,
   58 min with eight threads, the same as r10). The first ECO round repaired
   248 slew and load misses, gave each of the 69 loads of the two shared ties
@@ -163,35 +164,42 @@ Open (see `signoff/pending` and `runs/index.rst`):
   nets; the lane's: 104 for 4 nets), and the stack's link-table pin
   `g_entry[105].link[7]/SE` has no access point in every reroute from an
   ECO's database. The cause is not known.
-- The top has been routed, streamed and signed off only in scratch runs on
-  estimated views. In r13 (stack views from its route stage, before any ECO)
-  strip repeaters now also take the far sinks of multi-sink channel nets
-  (1,025 of 1,363), the channel keeps one reserve, and eight route passes
-  left 9 markers (r12: 1,379 after five). The new ECO stage then buffered
-  147 slew nets and added 732 hold buffers, and its three reroute passes left
-  5,221 markers of 13,701. Sign-off of slack, clocks, electrical and IR on
-  that database passed slack (+12.6 ps setup, +6.4 ps hold), clocks and IR
-  (1.48%), and failed electrical on five pins up to 13 ps over the 320 ps
-  slew limit. The ECO now reroutes for eight passes and repairs slew and load
-  with a 10% margin, twice (commits ab450e5 and e743669), neither yet run.
-  The other checks were not run on that database; r12's whole scratch run
-  failed routing, drc, lvs (57 shorts), IR (2.77%) and a lane LEF compare.
+- The top on the partitions' final views (r15, commit bce2699): the tree
+  meets every latency window at both corners; the route left 133 markers;
+  the ECO repaired 400 slew and load misses and hold (829 hold buffers),
+  rerouted 2,014 nets and left 3,850 markers after eight passes, nearly all
+  in the channel under the stack at x 160 to 220 um. Its whole
+  `signoff run signoff/fla_top.toml --record` ends SIGNOFF FAIL with 19
+  checks passed (clocks, power, mutants, coverage, bench and gatesim among
+  them); commit e543782 lists each failed item in `signoff/pending`:
+  - routing (3,850 markers), drc (13 of 16 rule items) and lvs (60 shorts,
+    one of them VDD to VSS), all from the channel's markers;
+  - ir: 4.93% on VDD and 5.67% on VSS against 2.5%, now fed at the 486
+    points of the specification's bump map, whose M8 and M9 mesh the top
+    draws since commit b8c01b5 (fed over every top strap before: 1.48% in
+    r13). The mesh reaches the stack only through the M7 straps over it, and
+    the lanes through six-row via stacks;
+  - slack: setup -12.2 ps on 2 endpoints (out of lane 0 into `ret_ready`),
+    since the top's ECO repairs no setup; hold +4.5 ps;
+  - electrical: 4 scan-enable and strip buffers over the 320 ps slew limit,
+    up to 453.6 ps;
+  - structure, crossings and constrained: the stack's 69 tied AXI outputs
+    have no arc and no function in its Liberty views (write_timing_model),
+    so at the top they are driven by the partition, unconstrained and read
+    as asynchronous; the `[[allow]]` entries for them match nothing there.
+  The levels check is open on the stack's own OPEN run.
 - The top's tree script repeats helper procedures of the partitions' tree
   script (`sta_pin`, `ungated_leaves`, `mean`, `group_loads`, the scan-enable
   tree), its global route and GDS scripts repeat the partitions' with other
   settings, and its budget reader repeats the flat-timing script's.
-- Flat timing across the hierarchy ran on routed databases in r12 and r13
-  (r13: the lane's final database, the stack's first ECO round and the
-  scratch top on the stack's route-stage views after its ECO). It misses in
-  both modes at both corners: setup -58.4 ps at SS on `axi_rvalid` into the
-  stack's refill gate (TNS -2,561.8 ps with the stack's own misses), hold
-  -2.2 ps at FF on paths into the stack and the lanes (r12 without the top's
-  ECO: -27.4 ps), clock insertion 610.0 ps at SS against 595 ps at a
-  link-table register, skew 150.1 ps at SS and 124.4 ps at FF against
-  100 ps, and the latency windows of the top's own registers (from 430.9 ps
-  at SS), lane 3's pin (310.3 ps at SS) and the partitions' inside. The top
-  in it was built on other stack views than the stack database it reads, so
-  its figures hold for this combination only.
+- Flat timing across the hierarchy on the final databases of r15 misses in
+  both modes at both corners: setup -91.2 ps at SS on `axi_rvalid` into the
+  stack's refill gate (TNS -3,304.8 ps with the stack's own misses) and
+  -15.6 ps out of lane 0, hold -3.5 ps at FF into lanes 2 and 3 and the
+  stack, clock insertion 616.0 ps at SS against 595 ps at a link-table
+  register, skew 161.3 ps at SS and 132.5 ps at FF against 100 ps, and the
+  latency windows of the top's own registers (from 425.4 ps at SS), lane 3's
+  pin (315.9 ps at SS) and the partitions' inside.
 - Mutants that survive without a test, each for a stated reason (stack 16,
   90, 92, 93 and 96 are caught by the stack's port bench since r11):
   - stack 4, a lost reset of the spill search register, which reloads every
