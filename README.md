@@ -62,6 +62,9 @@ estimate.
 | stack setup WNS at global route | | -1.6 ps (TNS -2.8 ps), no overflow | r10, r13 |
 | stack sign-off timing, routed | setup and hold at least 0 | setup -48.1 ps at SS (91 endpoints, TNS -2.376 ns), hold +5.0 ps at FF | r14, r15, open |
 | stack routing, DRC, LVS, IR | clean | 0 router markers after the first ECO round; drc, lvs, routing and ir pass | r14, r15 |
+| top sign-off timing, routed | setup and hold at least 0 | setup -12.2 ps at SS (2 endpoints), hold +4.5 ps | r15, open |
+| top routing, DRC, LVS | clean | 3,850 router markers, 13 deck rule items and 60 shorts, in the channel under the stack | r15, open |
+| top static IR drop, fed at the bumps | at most 2.5% | 4.93% on VDD, 5.67% on VSS | r15, open |
 | top clock latency windows | lane pins 255 to 305 ps, stack 205 to 255 ps, own flops 460 to 560 ps at SS | met at the tree stage on the final views (lanes 276.8 to 298.1 ps, stack 240.2 ps, own flops 478.4 to 536.1 ps), and sign-off's clocks check passes; flat timing on the routed levels misses (below) | r15, open |
 | hold buffers under 10% of cell area | | lane 7.18% (final), stack 5.86% (final, r14 and r15), top 6.32% (final) | r15 |
 | SLVT share | at most 35% of cells | lane 9.6% (final), stack 7.8% (final), top 4.5% (final) | r15, r15, r15 |
