@@ -208,3 +208,19 @@ Not run
   scratch copy beside the flow's own runs and stopped both times when free
   memory fell to 1 GB (the stack's ECO reroute and the top's route each take
   about 20 GB), before its reroute ended. No figure came of it.
+
+Top sign-off with its misses listed
+-----------------------------------
+
+``signoff run signoff/fla_top.toml -j 8`` (whole, not recorded) on commit
+e543782, which lists each failed item of the recorded run in
+``signoff/pending``, ends **SIGNOFF OPEN** with 20 checks passed (the record
+check now among them, so the figures repeated) and structure, crossings,
+routing, ir, drc, lvs, slack, electrical, constrained and levels open.
+
+CI on the records' commit
+-------------------------
+
+``.ci/run`` in a fresh clone of commit 1720738 with an empty HOME: 17 steps
+passed, none failed (the stack's flow step 600 s, the top's mutants 508 s,
+beside that sign-off run).

@@ -71,7 +71,7 @@ estimate.
 | starting utilization | lane 54%, stack 52% | 54.6%, 52.4% | r10 |
 | channels between partitions | at most 12 um | 6 channels, the widest 11.62 um | r15 |
 | clock insertion at most 595 ps, skew at most 100 ps | flat, both corners | flat timing on the final databases: insertion 616.0 ps at SS, skew 161.3 ps at SS and 132.5 ps at FF; lane alone: port register skew 12.3 ps | r15, r11, open |
-| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS on commit b8c01b5 (r15); stack: SIGNOFF OPEN on commit 960087d, 24 checks passed, slack, clocks and electrical listed (r14); top: SIGNOFF FAIL on commit bce2699, 19 checks passed, every failed item then listed (r15) | r15, r14, open |
+| sign-off (`signoff run`, every level) | SIGNOFF PASS | lane: SIGNOFF PASS on commit b8c01b5 (r15); stack: SIGNOFF OPEN on commit 960087d, 24 checks passed, slack, clocks and electrical listed (r14); top: SIGNOFF FAIL on commit bce2699 (19 checks passed), and SIGNOFF OPEN on commit e543782 once its misses were listed (20 passed, the record among them) (r15) | r15, r14, open |
 
 ## What is closed and what is open
 
@@ -85,7 +85,8 @@ Closed:
   workload run meets the throughput and latency goals. It builds in under a
   minute. The stack also has a port bench of its own (two runs). Mutants and
   coverage run in CI (`.ci/run`), which passed all 17 of its steps in a fresh
-  clone of commit b8c01b5 with an empty HOME (r15).
+  clone of commit 1720738 with an empty HOME (r15); the commits after it
+  change the README and the run records.
 - The project's own checks (`make checks`), each seen failing on its planted
   fault (`make check-cases`). On the lane's final database of r15 the
   hold-buffer (7.18%), SLVT (9.6%), utilization (54.6%) and scan-flush
@@ -174,7 +175,8 @@ Open (see `signoff/pending` and `runs/index.rst`):
   in the channel under the stack at x 160 to 220 um. Its whole
   `signoff run signoff/fla_top.toml --record` ends SIGNOFF FAIL with 19
   checks passed (clocks, power, mutants, coverage, bench and gatesim among
-  them); commit e543782 lists each failed item in `signoff/pending`:
+  them); commit e543782 lists each failed item in `signoff/pending`, and the
+  whole run again on that commit ends SIGNOFF OPEN with 20 checks passed:
   - routing (3,850 markers), drc (13 of 16 rule items) and lvs (60 shorts,
     one of them VDD to VSS), all from the channel's markers;
   - ir: 4.93% on VDD and 5.67% on VSS against 2.5%, now fed at the 486
