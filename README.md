@@ -243,7 +243,7 @@ its files are copied here.
 | `make place-fla_lane` (also `fla_stack`, `fla_top`) | synthesis, floorplan, grid, scan swap and placement of one level |
 | `make partitions` | both partitions placed, with their views for the top |
 | `make gds-fla_lane views-fla_lane` (also `fla_stack`) | a partition through its tree, routing, ECO, fill, final files, GDS and its views at every corner |
-| `make gds-fla_top` | the top from placement to GDS (in progress, see above) |
+| `make gds-fla_top` | the top from placement to GDS on the partitions' final views (not clean yet, see above) |
 | `signoff run signoff/fla_top.toml` | the whole sign-off of a level (also `fla_lane`, `fla_stack`) |
 
 `build/` holds every result and is made anew by `make`; each stage is redone
