@@ -73,9 +73,12 @@ build/$(1)/final.gds: build/$(1)/gds.sha
 # netlist ties them to. The top's synthesis takes a copy of the slow view from
 # before that step: ABC reads a cell whose outputs have functions as a gate,
 # and stopped on the stack's pins (an assertion on their direction).
+# flow/views.tcl times the input pins' checks again with the SDC's derates,
+# which write_timing_model leaves out, and scripts/view_checks.py writes them
+# into each view.
 build/$(1)/views.sha: build/$(1)/final.odb build/$(1)/final.spef build/$(1)/final.v FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/views.tcl \
-	  scripts/tie_functions.py
+	  scripts/tie_functions.py scripts/view_checks.py
 
 # The typical view serves only sign-off's power and corner checks at the top.
 $(call VIEWS,$(1)) build/$(1)/$(1)_typical.lib build/$(1)/$(1)_synth.lib &: build/$(1)/views.sha

@@ -92,4 +92,10 @@ check-cases:
 	  > $(CASES)/tie_functions.log 2>&1
 	grep 'pin tied_high found 0 times' $(CASES)/tie_functions.log
 	cmp tests/cases/tie_functions.lib $(CASES)/tie_functions.lib
+
+	cp tests/cases/view_checks.lib $(CASES)/view_checks.lib
+	! python3 scripts/view_checks.py $(CASES)/view_checks.lib tests/cases/view_checks.table \
+	  > $(CASES)/view_checks.log 2>&1
+	grep 'pin valid_in has a hold_rising check that the table does not give' $(CASES)/view_checks.log
+	cmp tests/cases/view_checks.lib $(CASES)/view_checks.lib
 	@echo "every check failed on its planted fault"

@@ -10,7 +10,48 @@ set corner [lindex $corners 0]
 read_spef -corner $corner $out/final.spef
 
 # VIEWS
-write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+set library $out/${level}_$corner.lib
+write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $library
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
+
+# DERATED CHECKS
+# write_timing_model times the setup and hold checks at the input pins without
+# the SDC's derates. At FF a lane input's hold read 9.2 ps better in the view
+# than in the lane itself, which left flat hold misses unseen at the top (r16).
+# Each check is timed again here with the derates, from a zero input delay at
+# the clock's edge and without uncertainty, and scripts/view_checks.py writes
+# the values over the model's. The check's value is then the required time
+# less the arrival: hold takes -slack, setup the period less slack.
+set clock [get_clocks clk]
+set period [get_property $clock period]
+set_clock_uncertainty -setup 0 $clock
+set_clock_uncertainty -hold 0 $clock
+set inputs [get_ports -filter "direction == input && name != clk"]
+set_input_delay 0 -clock $clock $inputs
+
+proc check_value {port edge delay} {
+  set ends [find_timing_paths -path_delay $delay -${edge}_from $port -group_path_count 1 -endpoint_path_count 1]
+  if {$ends == {}} {
+    return -
+  }
+  set slack [get_property [lindex $ends 0] slack]
+  if {$delay == "min"} {
+    return [format %.5f [expr {-$slack}]]
+  }
+  format %.5f [expr {$::period - $slack}]
+}
+
+set table [open $out/${level}_$corner.checks w]
+foreach port $inputs {
+  set values {}
+  foreach edge {rise fall} {
+    foreach delay {min max} {
+      lappend values [check_value $port $edge $delay]
+    }
+  }
+  puts $table "[get_full_name $port]\t[join $values \t]"
+}
+close $table
+exec python3 scripts/view_checks.py $library $out/${level}_$corner.checks >@stdout 2>@stderr
