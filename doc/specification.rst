@@ -620,7 +620,8 @@ widths to 0.432 um so that copies stay on track at the top. A 1.08 um margin
 surrounds each core. Macro areas come from the kit's LEF (280.9 um\ :sup:`2` a
 ``fakeregfile_128x64``, 702.2 a ``fakeram_256x64``). The SRAM figures rest on
 the typical-only views, so these outlines are estimates until the macros have
-full views.
+full views. The table gives what the floorplan step printed in run r15, the
+build that the partitions' final databases come from.
 
 .. list-table::
    :header-rows: 1
@@ -632,11 +633,11 @@ full views.
      - core (um)
      - die (um)
    * - lane
-     - 1,321
+     - 1,332
      - 562
      - 54%
-     - 64.37 x 54.00
-     - 66.53 x 56.16
+     - 64.80 x 54.00
+     - 66.96 x 56.16
    * - stack
      - 6,525
      - 5,618
@@ -735,7 +736,7 @@ Counts come from the port tables of *Dolerite-FLA interface*.
 
 North and south pins use the vertical layers and west pins the horizontal ones.
 The lane's 656 north pins need about 31 um at 0.096 um on each of M3 and M5,
-and the lane has 39.5 um outside the monitor's span, so its pin rows are about
+and the lane has 40.0 um outside the monitor's span, so its pin rows are about
 80% full.
 
 Routing layers are M1 to M5 in a lane, M1 to M6 in the stack and M1 to M7 at
