@@ -93,15 +93,18 @@ build/$(1)/scan.odb: build/$(1)/scan.sha
 	$$(call RUN,$(1)) $$(OPENROAD) flow/scan.tcl 2>&1 | tee build/$(1)/scan.log
 
 # GLOBAL PLACEMENT AND SCAN STITCH
-build/$(1)/global_place.sha: build/$(1)/scan.odb FORCE
-	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/global_place.tcl flow/stitch.tcl flow/clones.tcl
+# Placement is timed, so the macros' views are stamped into it too. New views
+# that leave the floorplan as it was would otherwise keep a placement timed on
+# the old ones.
+build/$(1)/global_place.sha: build/$(1)/scan.odb $$(MACRO_VIEWS_$(1)) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/global_place.tcl flow/stitch.tcl flow/clones.tcl
 
 build/$(1)/global_place.odb: build/$(1)/global_place.sha
 	$$(call RUN,$(1)) $$(OPENROAD) flow/global_place.tcl 2>&1 | tee build/$(1)/global_place.log
 
 # PLACEMENT
-build/$(1)/place.sha: build/$(1)/global_place.odb FORCE
-	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/place.tcl
+build/$(1)/place.sha: build/$(1)/global_place.odb $$(MACRO_VIEWS_$(1)) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/place.tcl
 
 build/$(1)/place.odb: build/$(1)/place.sha
 	$$(call RUN,$(1)) $$(OPENROAD) flow/place.tcl 2>&1 | tee build/$(1)/place.log

@@ -1,6 +1,7 @@
 # TOP LEVEL FROM PLACEMENT TO GDS
-# The partitions' views are stamped into synthesis and the floorplan (see the
-# level rules) and into every stage here, so new views rebuild the whole top.
+# The partitions' views are stamped into synthesis, the floorplan and the
+# placement (see the level rules) and into every stage here, so new views
+# rebuild the whole top.
 TOP_VIEWS = $(MACRO_VIEWS_fla_top)
 TOP_PARTITION_GDS = $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 
@@ -19,7 +20,7 @@ $(eval $(call TOP_STAGE_RULES,grt,cts,flow/fla_top/global_route.tcl))
 $(eval $(call TOP_STAGE_RULES,route,grt,flow/fla_top/detail_route.tcl))
 
 # ECO
-$(eval $(call TOP_STAGE_RULES,eco,route,flow/fla_top/eco.tcl flow/eco_route.tcl flow/fla_top/reserve.tcl))
+$(eval $(call TOP_STAGE_RULES,eco,route,flow/fla_top/eco.tcl flow/eco_route.tcl flow/fla_top/reserve.tcl flow/budget.tcl))
 
 # The detailed route and the ECO's reroute run with eight threads, since they
 # take most of the top's build. A route depends on its thread count, so it is

@@ -96,6 +96,135 @@ set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$scan_port getNet] getName]] \
   -location [list $port_x $port_y] -buffer_name scan_enable_port -net_name scan_enable_port
 
+# CLOCK BALANCE
+# The tree stage balances on estimated wires, and on run r16's routed top the
+# own registers came about 50 ps earlier than it had estimated (428.0 to
+# 502.7 ps at SS in flat timing, against 480.5 to 550.8) while lanes 2 and 3
+# came 14 to 16 ps later, which took lane 3's pin out of its window. On the
+# extracted parasitics the register tree takes pads after the port buffer
+# until the mean of the own registers reaches the middle of its window at SS,
+# and each partition branch takes pads ahead of its pin driver, or gives up
+# the pads that the tree stage put there, until its pin is within
+# balance_tolerance ps of the middle of its window.
+source flow/budget.tcl
+set balance_tolerance 10.0
+set budgets [dict create fla_top [dict get [read_budget $::env(SDC_FILE)] own]]
+foreach partition {fla_lane fla_stack} {
+  dict set budgets $partition [dict get [read_budget constraints/$partition.func.sdc] delivered]
+}
+
+proc window_middle {level} {
+  lassign [dict get $::budgets $level SS] low high
+  expr {($low + $high) / 2.0}
+}
+
+proc slow_latency {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk slow]} {
+    fail "no clk arrival at [get_full_name $pin]"
+  }
+  expr {[dict get $found clk slow] * 1e12}
+}
+
+proc own_mean {} {
+  sta::worst_slack_cmd max
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend values [expr {[dict get $corners slow] * 1e12}]
+  }
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+
+# A pad goes between the net that drives the iterm and the iterm.
+set balance_pads 0
+proc balance_pad {iterm} {
+  global block balance_pads
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clk_balance_pad_$balance_pads]
+  incr balance_pads
+  lassign [[$iterm getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block [$inst getName]_net]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  estimate_nets [list $net $output]
+  return $inst
+}
+
+# The pad ahead of a driver comes out when it drives nothing else.
+proc unpad {driver} {
+  set input [$driver findITerm A]
+  set source [[$input getNet] getFirstOutput]
+  if {$source == "NULL" || ![string match clk_pad_* [[$source getInst] getName]] ||
+      [llength [[$input getNet] getITerms]] != 2} {
+    return 0
+  }
+  set pad [$source getInst]
+  set upper [[$pad findITerm A] getNet]
+  set middle [$input getNet]
+  $input disconnect
+  $input connect $upper
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $middle
+  estimate_nets [list $upper]
+  return 1
+}
+
+set port_net [[[$block findInst clk_port_buffer] findITerm Y] getNet]
+set register_root {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getIoType] == "INPUT" && ![string match clk_trunk_* [[$iterm getInst] getName]]} {
+    lappend register_root $iterm
+  }
+}
+if {[llength $register_root] != 1} {
+  fail "the clk port buffer drives [llength $register_root] register tree roots, not one"
+}
+set own_before [own_mean]
+set added 0
+while {[window_middle fla_top] - [own_mean] > $balance_tolerance && $added < 8} {
+  set register_root [[balance_pad $register_root] findITerm A]
+  incr added
+}
+puts [format "Clock balance: own registers' mean %.1f ps at SS, %.1f ps after %d pads (window middle %.1f ps)" \
+  $own_before [own_mean] $added [window_middle fla_top]]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {fla_lane fla_stack}} {
+    continue
+  }
+  set level [[$inst getMaster] getName]
+  set pin [sta::find_pin [$inst getName]/clk]
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver == "NULL"} {
+    fail "[$inst getName]/clk has no driver"
+  }
+  set driver [$driver getInst]
+  set before [slow_latency $pin]
+  set removed 0
+  while {[slow_latency $pin] - [window_middle $level] > $balance_tolerance && [unpad $driver]} {
+    incr removed
+  }
+  set added 0
+  while {[window_middle $level] - [slow_latency $pin] > $balance_tolerance && $added < 8} {
+    balance_pad [$driver findITerm A]
+    incr added
+  }
+  puts [format "Clock balance: %s/clk %.1f ps at SS, %.1f ps after %d pads out and %d in (window middle %.1f ps)" \
+    [$inst getName] $before [slow_latency $pin] $removed $added [window_middle $level]]
+}
+
 # GUIDES
 # The repair needs an incremental global route, and the routed block's own
 # guides stopped it with GRT-0703 on the stack. The global router counts
