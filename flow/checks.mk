@@ -48,8 +48,9 @@ check-flat-timing:
 	scripts/flat_timing.sh
 
 # BAD INPUTS
-# Each check must fail on its case from tests/cases, applied here to a copy of the RTL or of the lane's and
-# stack's own databases, and must fail for the planted fault: its log is searched for the line that names it.
+# Each check must fail on its case from tests/cases, applied here to a copy of the RTL or of a bench, or to the
+# lane's and stack's own databases, and must fail for the planted fault: its log is searched for the line that
+# names it.
 CASES = build/checks/cases
 
 check-cases:
@@ -92,4 +93,14 @@ check-cases:
 	  > $(CASES)/tie_functions.log 2>&1
 	grep 'pin tied_high found 0 times' $(CASES)/tie_functions.log
 	cmp tests/cases/tie_functions.lib $(CASES)/tie_functions.lib
+
+	patch -s -o - tb/fla_stack_tb.sv tests/cases/fla_stack_tb.dry_late.patch > $(CASES)/fla_stack_tb.sv
+	! tb/run_bench.sh $(CASES)/dry_late fla_stack_tb +test=pops $(CASES)/fla_stack_tb.sv > $(CASES)/dry_late.log
+	grep 'BENCH FAIL no pop of pool 14 was waiting when its mark fell' $(CASES)/dry_late.log
+
+	patch -s -o - rtl/fla_stack_pop_scheduler.sv tests/cases/fla_stack_pop_scheduler.dry_unanswered.patch \
+	  > $(CASES)/fla_stack_pop_scheduler.sv
+	! tb/run_bench.sh $(CASES)/dry_unanswered fla_tb +test=headcache $(CASES)/fla_stack_pop_scheduler.sv \
+	  > $(CASES)/dry_unanswered.log
+	grep 'BENCH FAIL lane [0-3] waited [0-9]* cycles .* while its other pop waited on pool 3' $(CASES)/dry_unanswered.log
 	@echo "every check failed on its planted fault"

@@ -143,6 +143,11 @@ module fla_stack_tb;
   logic [255:0] chunks[POOLS][$];
   int           waiting[POOLS][$];
   int           entered[POOLS][$];   // cycle each waiting pop sat in the input register
+  bit           came_dry[POOLS][$];  // the pop was taken while its pool's mark was low
+  bit           went_dry[POOLS][$];  // the pool's mark fell while the pop waited
+  int           dry_waited;          // empty answers to pops that waited as the mark fell
+  int           dry_arrived;         // empty answers to pops taken after the mark fell
+  logic [15:0]  mark_seen;
   logic [255:0] runs[LANES][$];
   int           run_pool[LANES];
   pop_t         pop_queue[$];
@@ -186,6 +191,8 @@ module fla_stack_tb;
       chunks[pool].delete();
       waiting[pool].delete();
       entered[pool].delete();
+      came_dry[pool].delete();
+      went_dry[pool].delete();
     end
     for (int lane = 0; lane < LANES; lane++) runs[lane].delete();
     pop_queue.delete();
@@ -222,6 +229,9 @@ module fla_stack_tb;
     failed = 1'b0;
     held_known = 1'b0;
     data_known = 1'b0;
+    dry_waited = 0;
+    dry_arrived = 0;
+    mark_seen = '0;
   end
 
   always @(posedge clk) begin
@@ -236,8 +246,18 @@ module fla_stack_tb;
     if (pop_fires) begin
       waiting[pop_queue[0].pool].push_back(pop_queue[0].lane);
       entered[pop_queue[0].pool].push_back(cycle);
+      came_dry[pop_queue[0].pool].push_back(!order[64 + pop_queue[0].pool]);
+      went_dry[pop_queue[0].pool].push_back(1'b0);
       void'(pop_queue.pop_front());
     end
+
+    // FALLING MARKS
+    for (int pool = 0; pool < POOLS; pool++) begin
+      if (mark_seen[pool] && !order[64 + pool]) begin
+        foreach (went_dry[pool][k]) went_dry[pool][k] = 1'b1;
+      end
+    end
+    mark_seen = in_reset ? '0 : order[79:64];
     if (pop_valid && !pop_ready && !in_reset) pop_held = 1'b1;
 
     // RETURN TRANSFERS
@@ -325,8 +345,12 @@ module fla_stack_tb;
       return;
     end
     answers.push_back('{lane: int'(fill_lane), pool: pool, empty: fill_empty, delay: cycle - entered[pool][0]});
+    if (fill_empty && went_dry[pool][0]) dry_waited++;
+    if (fill_empty && came_dry[pool][0]) dry_arrived++;
     void'(waiting[pool].pop_front());
     void'(entered[pool].pop_front());
+    void'(came_dry[pool].pop_front());
+    void'(went_dry[pool].pop_front());
     if (fill_empty) begin
       if (chunks[pool].size() != 0) begin
         fail($sformatf("empty fill of pool %0d for lane %0d while it holds %0d chunks", pool, fill_lane,
@@ -462,6 +486,46 @@ module fla_stack_tb;
     expect_answers(expected, mark, "empty answers after pool 1");
   endtask
 
+  // One chunk of pool 14 and a pop of it from every lane, back to back, so the pool runs dry while three
+  // of them wait. Once lane 0 has the chunk and the mark has fallen at the port, lane 0 pops pool 14
+  // again. The answers alone would look the same if every empty answer went to a pop taken after the
+  // fall, so the step also counts both kinds of empty answer.
+  task automatic dry_pool();
+    answer_t expected[$];
+    int mark;
+    int waited;
+    int arrived;
+    int deadline;
+    push_run(1, 14, 1);
+    wait_quiet(100);
+    deadline = cycle + 40;
+    while (!order[78]) begin
+      if (cycle > deadline) fail("pool 14 holds a chunk and is not marked non-empty");
+      @(negedge clk);
+    end
+
+    mark = answers.size();
+    waited = dry_waited;
+    arrived = dry_arrived;
+    for (int lane = 0; lane < LANES; lane++) push_pop(lane, 14);
+    deadline = cycle + 100;
+    while (answers.size() == mark || order[78]) begin
+      if (cycle > deadline) fail("pool 14 still marked non-empty after its one chunk went to lane 0");
+      @(negedge clk);
+    end
+    push_pop(0, 14);
+    wait_quiet(100);
+
+    expected = '{'{lane: 0, pool: 14, empty: 0, delay: 0}, '{lane: 1, pool: 14, empty: 1, delay: 0},
+                 '{lane: 2, pool: 14, empty: 1, delay: 0}, '{lane: 3, pool: 14, empty: 1, delay: 0},
+                 '{lane: 0, pool: 14, empty: 1, delay: 0}};
+    expect_answers(expected, mark, "pops of pool 14 as it runs dry");
+    $display("NOTE pool 14 ran dry with %0d pops waiting, and %0d more came after its mark fell", dry_waited - waited,
+             dry_arrived - arrived);
+    if (dry_waited == waited) fail("no pop of pool 14 was waiting when its mark fell, so the dry-pool case was not reached");
+    if (dry_arrived == arrived) fail("no pop of pool 14 was taken after its mark fell");
+  endtask
+
   // Ten pops of one pool arrive back to back while it is popped every other cycle, so its queue holds
   // four and the pop behind them waits at the input with another in the skid entry.
   task automatic skid();
@@ -551,6 +615,7 @@ module fla_stack_tb;
       "pops": begin
         reset_pop();
         dry_order();
+        dry_pool();
         skid();
       end
       "runs": begin

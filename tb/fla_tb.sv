@@ -1477,6 +1477,8 @@ module fla_tb;
     // runs dry with pops of it still waiting. Pool 3 then has its one chunk spilled with a write
     // response 1,200 cycles away, and each lane's pop of pool 3 waits on it. The lane's other pop
     // slot must keep pools 4 to 11 coming, and it is lost if a pop on the dry pool is never answered.
+    // The empty answers to pool 14 do not show at the ports. check-cases runs this test on a stack that
+    // never answers pool 14 empty, which must fail here, so the step is known to be reached.
     task dry_pool_pops();
       int spills;
       int deadline;
