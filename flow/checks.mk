@@ -103,4 +103,8 @@ check-cases:
 	! tb/run_bench.sh $(CASES)/dry_unanswered fla_tb +test=headcache $(CASES)/fla_stack_pop_scheduler.sv \
 	  > $(CASES)/dry_unanswered.log
 	grep 'BENCH FAIL lane [0-3] waited [0-9]* cycles .* while its other pop waited on pool 3' $(CASES)/dry_unanswered.log
+
+	! OUT=$(CASES)/proofs PATCH=tests/cases/fla_stack_pop_scheduler.found_set.patch tb/proofs/prove.sh stack_4 \
+	  > $(CASES)/proof.log
+	grep 'PROOF FAIL stack_4: sby ended with FAIL' $(CASES)/proof.log
 	@echo "every check failed on its planted fault"
