@@ -7,11 +7,16 @@ HOLD_CHECKS = $(foreach level,$(LEVELS),check-hold-$(level))
 SLVT_CHECKS = $(foreach level,$(LEVELS),check-slvt-$(level))
 UTILIZATION_CHECKS = $(foreach level,$(PARTITIONS),check-utilization-$(level))
 
-.PHONY: checks check-four-state check-channels check-flat-timing check-cases \
+.PHONY: checks check-four-state check-channels check-flat-timing check-cases check-proofs \
   $(SCAN_CHECKS) $(HOLD_CHECKS) $(SLVT_CHECKS) $(UTILIZATION_CHECKS)
 
 checks: check-four-state $(SCAN_CHECKS) $(HOLD_CHECKS) $(SLVT_CHECKS) $(UTILIZATION_CHECKS) check-channels \
-  check-flat-timing
+  check-flat-timing check-proofs
+
+# MUTANT PROOFS
+# The surviving mutants that are equivalent where their outputs are read (see the mutant notes in doc/).
+check-proofs:
+	tb/proofs/prove.sh
 
 # SIGN-OFF
 # Every level to GDS with the partitions' views, then the whole sign-off run of each level and every project check.

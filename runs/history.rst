@@ -301,24 +301,32 @@ changed text. The testbench builds in under a minute.
 Known weaknesses
 ----------------
 
-- Mutants that survive without a test, each for a stated reason (stack 16,
-  90, 92, 93 and 96 are caught by the stack's port bench since r11):
+- Five mutants survive the benches (stack 16, 90, 92, 93 and 96 are caught
+  by the stack's port bench since r11). The mutant notes in ``doc/`` settle
+  each one:
 
-  - stack 4, a lost reset of the spill search register. It reloads every
-    cycle from a value that is zero after the first reset edge, while every
-    spill request and pool count is reset, so no output changes;
-  - stack 109, the phase of the key refresh counter. It changes which two
-    pools get a fresh key in a cycle, but not the rate or the key age that
-    the specification fixes;
-  - lane 4, the reset value of the pop pool register, which differs only
-    before the first pop, while its valid is low;
-  - top 101, the order of pools among a lane's returns, which the interface
-    leaves free;
-  - top 105, idle bank reads whose data no register loads.
+  - stack 4 (a lost reset of the spill search register) and lane 4 (the reset
+    value of the pop pool register) are equivalent wherever their outputs are
+    read, by the proofs ``stack_4`` and ``lane_4`` in ``tb/proofs``. Stack 4's
+    proof assumes resets of two cycles or more, which the top's reset control
+    gives the stack by reading of its RTL, not by proof;
+  - top 105 (idle reads of bank group 1) changes only the banks' pins and read
+    data while idle, by the reads of ``fla_stack`` and the proofs
+    ``top_105_groups`` and ``top_105_pop_group``;
+  - stack 109 (the phase of the key refresh) and top 101 (the order of pools
+    among a lane's returns) change the lane order and a lane's return order
+    within what the specification and the interface leave free, so they are
+    neither equivalent nor caught. The bounded checks that showed them
+    different were run by hand, and no script holds them.
 
-- The bench's dry-pool step relies on one lane's pop reaching the stack after
-  the pool's mark has fallen. The bench cannot see that at the ports, so a
-  timing change could leave the step unreached without a failure.
+  The proofs run in ``make checks`` (``check-proofs``), outside CI.
+
+- The empty answers that the bench's dry-pool step relies on do not show at
+  the top's ports. ``make check-cases`` runs that step on a stack that never
+  answers pool 14 empty and requires it to fail there, so a change that leaves
+  the step unreached is found by check-cases, not by CI. The stack's port
+  bench repeats the case at the stack's ports and fails when no pop waits as
+  the pool's mark falls or none comes after it.
 - The flow read setup about 6 ps more optimistic than sign-off on the routed
   lane in r07 (r09: 3.5 against 0.9 ps; r10: 11.9 against 9.4 ps).
 - The flow does not check the tree stage's clock slew at TT. The r10 stack's
