@@ -122,3 +122,4 @@ $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 include flow/checks.mk
 include flow/backend.mk
 include flow/top.mk
+include flow/handoff.mk

@@ -87,13 +87,12 @@ $(call VIEWS,$(1)) build/$(1)/$(1)_typical.lib build/$(1)/$(1)_synth.lib &: buil
 	python3 scripts/tie_functions.py build/$(1)/final.v build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib \
 	  build/$(1)/$(1)_typical.lib 2>&1 | tee build/$(1)/views_ties.log
 
-.PHONY: $(foreach stage,$(ROUTE_STAGES) final gds views handoff,$(stage)-$(1)) route-picture-$(1)
+.PHONY: $(foreach stage,$(ROUTE_STAGES) final gds views,$(stage)-$(1)) route-picture-$(1)
 $(foreach stage,$(ROUTE_STAGES),$(stage)-$(1): build/$(1)/$(stage).odb
 )
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 views-$(1): $(call VIEWS,$(1)) build/$(1)/$(1)_typical.lib
-handoff-$(1): gds-$(1) views-$(1) build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc
 route-picture-$(1): build/$(1)/final.png
 endef
 

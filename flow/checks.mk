@@ -87,6 +87,13 @@ check-cases:
 	! BUILD_ROOT=$(CASES)/flat_missing_top OUT=$(CASES)/flat_timing scripts/flat_timing.sh > $(CASES)/flat_timing.log
 	grep 'FAIL: no netlist for fla_top' $(CASES)/flat_timing.log
 
+	python3 tests/cases/abstract_moved_pin.py build/fla_lane/fla_lane.lef $(CASES)/fla_lane.moved_pin.lef \
+	  'fill_data[0]' 0.144
+	! OUT=$(CASES)/abstracts scripts/check_abstracts.sh fla_lane $(CASES)/fla_lane.moved_pin.lef \
+	  > $(CASES)/abstracts.log
+	grep -F 'abstract: pin fill_data[0] ' $(CASES)/abstracts.log
+	grep 'differ from build/fla_lane/final.odb: FAIL' $(CASES)/abstracts.log
+
 	cp tests/cases/tie_functions.lib $(CASES)/tie_functions.lib
 	! python3 scripts/tie_functions.py tests/cases/tie_functions.v $(CASES)/tie_functions.lib \
 	  > $(CASES)/tie_functions.log 2>&1
