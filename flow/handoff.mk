@@ -3,13 +3,14 @@
 # constraints, copied or written into one folder with a manifest.
 HANDOFF = build/handoff
 MODES = func shift
-export HANDOFF_SOURCE
+export HANDOFF_SOURCE FLAT_SOURCE
 LIB_CORNERS = slow:SS typical:TT fast:FF
 
 # TOP VIEWS
 # Written as the partitions' are, from the top's final database with its own
 # parasitics, one corner a session.
-TYPICAL_LIBS_fla_top = $(KIT_LIB)/$(MEMORY_fla_top).lib $(foreach level,$(PARTITIONS),build/$(level)/$(level)_typical.lib)
+TYPICAL_LIBS_fla_top = $(KIT_LIB)/$(MEMORY_fla_top).lib \
+  $(foreach level,$(PARTITIONS),build/$(level)/$(level)_typical.lib)
 TOP_VIEW_FILES = build/fla_top/fla_top.lef $(foreach corner,slow typical fast,build/fla_top/fla_top_$(corner).lib)
 
 build/fla_top/views.sha: build/fla_top/final.odb build/fla_top/final.spef build/fla_top/final.v $(TOP_VIEWS) \
@@ -94,3 +95,16 @@ $(foreach level,$(LEVELS),$(eval handoff-$(level): $(HANDOFF_FILES_$(level))))
 handoff: $(foreach level,$(LEVELS),$(HANDOFF_FILES_$(level))) check-abstracts
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(LEVELS) > $(HANDOFF)/MANIFEST
 	cat $(HANDOFF)/MANIFEST
+
+# FLAT TIMING REPORTS
+# The flat run over every level at SS and FF in both modes, and its table for
+# the run records. Misses are figures here and only a run that cannot finish
+# stops make; check-flat-timing is the check. FLAT_SOURCE names the run that
+# built the databases.
+FLAT = build/flat_timing
+
+.PHONY: flat-timing
+flat-timing: $(foreach level,$(LEVELS),build/$(level)/final.odb build/$(level)/final.v)
+	OUT=$(FLAT) scripts/flat_timing.sh || [ $$? -eq 1 ]
+	python3 scripts/flat_timing_table.py $(FLAT) > $(FLAT)/flat_timing.rst
+	cat $(FLAT)/flat_timing.rst

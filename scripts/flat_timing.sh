@@ -9,9 +9,10 @@ mkdir -p "$out"
 levels="fla_lane fla_stack fla_top"
 corners="SS FF"
 
+# A run that cannot finish exits with 2, one that finishes with misses with 1.
 fail() {
   echo "FLAT TIMING FAIL: $*"
-  exit 1
+  exit 2
 }
 
 for tool in openroad sta; do
@@ -42,12 +43,16 @@ done
 
 # NETLISTS AND PARASITICS
 # A level's own sign-off run extracts parasitics from its final database and writes the netlist that they name,
-# so both are taken from it when all three files are newer than the database. Otherwise the flow's netlist goes
-# with parasitics estimated from the placement in the same database, and the run is marked as such.
+# so both are taken from it when all three files are newer than the database. Next come the final stage's own
+# netlist and extracted parasitics, when both are newer than the database. Otherwise the netlist goes with
+# parasitics estimated from the placement in the same database, and the run is marked as such. The sources file
+# records each level's database, its checksum and where its netlist and parasitics came from.
 estimated=""
+: > "$out/sources"
 for level in $levels; do
   run=$root/signoff/$level
   db=${database[$level]}
+  digest=$(sha256sum < "$db" | cut -d ' ' -f 1)
   if [ "${stage[$level]}" = final ] && [ "$run/layout/final.v" -nt "$db" ] &&
       [ "$run/parasitics/SS.spef" -nt "$db" ] && [ "$run/parasitics/FF.spef" -nt "$db" ]; then
     cp "$run/layout/final.v" "$out/$level.v"
@@ -55,6 +60,19 @@ for level in $levels; do
       cp "$run/parasitics/$corner.spef" "$out/$level.$corner.spef"
     done
     echo "flat timing: $level: netlist and extracted parasitics from $run"
+    printf '%s\t%s\t%s\t%s\t%s\n' "$level" "$db" "$digest" "$run" "extracted by that sign-off run" >> "$out/sources"
+    continue
+  fi
+
+  if [ "${stage[$level]}" = final ] && [ "$root/$level/final.v" -nt "$db" ] &&
+      [ "$root/$level/final.spef" -nt "$db" ]; then
+    cp "$root/$level/final.v" "$out/$level.v"
+    for corner in $corners; do
+      cp "$root/$level/final.spef" "$out/$level.$corner.spef"
+    done
+    echo "flat timing: $level: netlist and extracted parasitics of the final stage in $root/$level"
+    printf '%s\t%s\t%s\t%s\t%s\n' "$level" "$db" "$digest" "$root/$level/final.v" \
+      "extracted by the final stage" >> "$out/sources"
     continue
   fi
 
@@ -83,24 +101,39 @@ END
     cp "$out/$level.estimated.spef" "$out/$level.$corner.spef"
   done
   echo "flat timing: $level: ESTIMATED parasitics from the placement in $db, the same at SS and FF"
+  printf '%s\t%s\t%s\t%s\t%s\n' "$level" "$db" "$digest" "$db" "ESTIMATED from the placement" >> "$out/sources"
   estimated="$estimated $level"
 done
 
 # TIMING
+# A run counts as finished only when its log ends on its verdict.
 failed=""
+broken=""
 for mode in func shift; do
   for corner in $corners; do
-    MODE=$mode CORNER=$corner FLAT_DIR=$out sta -no_init -exit scripts/flat_timing.tcl > "$out/$mode.$corner.log" 2>&1
+    log=$out/$mode.$corner.log
+    MODE=$mode CORNER=$corner FLAT_DIR=$out sta -no_init -exit scripts/flat_timing.tcl > "$log" 2>&1
     status=$?
     echo "== $mode at $corner"
-    sed -n '/^This program comes/,$p' "$out/$mode.$corner.log" | tail -n +2
-    if [ "$status" -ne 0 ] || ! grep -q "^FLAT TIMING $mode $corner: PASS" "$out/$mode.$corner.log"; then
+    sed -n '/^This program comes/,$p' "$log" | tail -n +2
+    if [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -q "^FLAT TIMING $mode $corner: PASS$"; then
+      continue
+    elif [ "$status" -eq 1 ] && tail -n 1 "$log" | grep -q "^FLAT TIMING $mode $corner: FAIL, [0-9]* misses$"; then
       failed="$failed $mode/$corner"
+    else
+      broken="$broken $mode/$corner"
     fi
   done
 done
 
 # VERDICT
-[ -z "$failed" ] || fail "misses in$failed (figures above, logs in $out)"
-[ -z "$estimated" ] || fail "every check met, but on estimated parasitics for$estimated"
+[ -z "$broken" ] || fail "no verdict from$broken (logs in $out)"
+if [ -n "$failed" ]; then
+  echo "FLAT TIMING FAIL: misses in$failed (figures above, logs in $out)"
+  exit 1
+fi
+if [ -n "$estimated" ]; then
+  echo "FLAT TIMING FAIL: every check met, but on estimated parasitics for$estimated"
+  exit 1
+fi
 echo "FLAT TIMING PASS"

@@ -120,19 +120,73 @@ foreach level $partitions {
 }
 puts "budgets read from the func SDCs of fla_top and [join $partitions { and }]"
 
-# SUMMARY
+# SUMMARY AND WORST PATHS
 puts [format "worst setup slack %.1f ps, total %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 puts [format "worst hold slack %.1f ps, total %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+set paths $flat/$mode.$corner.paths.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $paths
+report_checks -path_delay min -group_path_count 5 -format end >> $paths
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $paths
+report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $paths
+foreach {check side} {setup max hold min} {
+  set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$worst == ""} {
+    fail "no constrained $check path"
+  }
+  puts [format "worst %s path %.1f ps: %s -> %s" $check [expr {[$worst slack] * 1e12}] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [$worst pin]]]
+}
+puts "paths in $paths"
 
 # BOUNDARIES
-# Every path into and out of each partition, setup and hold, through the partition's pins but its clock. In
-# shift mode scan_en is left out too: it reaches the clock gates' SE pins only when the tester changes mode,
-# which it holds for many cycles.
+# Every path into and out of each partition, through the partition's pins but its clock. In shift mode scan_en
+# is left out too: it reaches the clock gates' SE pins only when the tester changes mode, which it holds for many
+# cycles. Hold out of a partition is judged at the top's own registers, since every port is registered on both
+# sides. Each line gives the worst slack, and for a miss the endpoints under zero and their total.
 puts "boundary paths:"
 set skipped [list clk]
 if {$mode == "shift"} {
   lappend skipped scan_en
 }
+
+proc owner {pin} {
+  set first [lindex [split [get_full_name $pin] /] 0]
+  if {[dict exists $::instances $first]} {
+    return $first
+  }
+  return fla_top
+}
+
+set top_data_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[owner $pin] == "fla_top"} {
+    lappend top_data_pins $pin
+  }
+}
+if {$top_data_pins == {}} {
+  fail "the top has no register data pins"
+}
+
+proc boundary {instance direction check side pins args} {
+  set label [format "%-8s %-6s %-5s" $instance $direction $check]
+  set worst [lindex [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack \
+    {*}$args] 0]
+  if {$worst == ""} {
+    miss "$label: no constrained path"
+    return
+  }
+  set slack [expr {[$worst slack] * 1e12}]
+  set line [format "%s %8.1f ps  %s -> %s" $label $slack [get_full_name [get_property $worst startpoint]] \
+    [get_full_name [$worst pin]]]
+  if {$slack >= 0} {
+    puts "  ok   $line"
+    return
+  }
+  set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 100000 -slack_max 0 {*}$args]
+  set total [expr {1e12 * [tcl::mathop::+ 0.0 {*}[lmap end $ends { $end slack }]]}]
+  miss [format "%s, %d endpoints under 0, total %.1f ps" $line [llength $ends] $total]
+}
+
 dict for {instance level} $instances {
   foreach direction {input output} {
     set pins {}
@@ -141,39 +195,35 @@ dict for {instance level} $instances {
         lappend pins $pin
       }
     }
-    foreach {check side} {setup max hold min} {
-      set worst ""
-      foreach end [find_timing_paths -path_delay $side -through $pins -group_path_count 1] {
-        if {$worst == "" || [$end slack] < [$worst slack]} {
-          set worst $end
-        }
-      }
-      if {$worst == ""} {
-        miss "$instance $direction $check: no constrained path"
-        continue
-      }
-      set slack [expr {[$worst slack] * 1e12}]
-      set line [format "%-8s %-6s %-5s %8.1f ps  %s -> %s" $instance $direction $check $slack \
-        [get_full_name [get_property $worst startpoint]] [get_full_name [$worst pin]]]
-      if {$slack < 0} {
-        miss $line
-      } else {
-        puts "  ok   $line"
-      }
+    if {$pins == {}} {
+      fail "$instance has no $direction pins"
+    }
+    boundary $instance $direction setup max $pins
+    if {$direction == "input"} {
+      boundary $instance $direction hold min $pins
+    } else {
+      boundary $instance $direction hold min $pins -to $top_data_pins
     }
   }
 }
 
 # CLOCK SINKS
-# Sinks are register and SRAM clock pins, clock gates left out. Each belongs to the partition whose instance
-# path it starts with, or to the top. A partition's delivered latency is the arrival at the first cells inside
-# it on its clk net.
-proc owner {pin} {
-  set first [lindex [split [get_full_name $pin] /] 0]
-  if {[dict exists $::instances $first]} {
-    return $first
+# Sinks are register and SRAM clock pins, clock gates left out. all_registers gives an SRAM's read clock only,
+# so every clock pin of the SRAMs is added. Each sink belongs to the partition whose instance path it starts
+# with, or to the top. A partition's delivered latency is the arrival at the first cells inside it on its clk
+# net.
+set macro_clock_pins {}
+foreach macro $macros {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $macro"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock]} {
+        lappend macro_clock_pins $pin
+      }
+    }
   }
-  return fla_top
+}
+if {$macro_clock_pins == {}} {
+  fail "no SRAM clock pin found"
 }
 
 # An empty string for a pin that no clock edge reaches
@@ -189,7 +239,16 @@ proc sink_latencies {} {
   set ::unreached [dict create]
   set found [dict create]
   foreach clock [all_clocks] {
+    set pins [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set pins [get_full_name $pin] $pin
+    }
+    foreach pin $::macro_clock_pins {
+      if {[lsearch -exact [lmap arriving [get_property $pin clocks] { get_name $arriving }] [get_name $clock]] >= 0} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+    foreach pin [dict values $pins] {
       if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
         continue
       }
@@ -287,6 +346,29 @@ dict for {group values} $groups {
   set line [format "%-8s inside   %6.1f to %6.1f ps, window %s to %s ps" $group [expr {$low - $arrival}] \
     [expr {$high - $arrival}] $floor $ceiling]
   if {$low - $arrival < $floor || $high - $arrival > $ceiling} {
+    miss $line
+  } else {
+    puts "  ok   $line"
+  }
+}
+
+# Each SRAM clock pin on clk, the quota SRAM in the top's own window and a partition's in its inside window
+puts "SRAM clock pins at $corner (nominal):"
+set macro_pin_names [lmap pin $macro_clock_pins { get_full_name $pin }]
+foreach entry [dict get $nominal clk] {
+  lassign $entry group latency name
+  if {[lsearch -exact $macro_pin_names $name] < 0} {
+    continue
+  }
+  if {$group == "fla_top"} {
+    lassign [dict get $budgets fla_top own $corner] floor ceiling
+    set line [format "%-8s own      %6.1f ps, window %s to %s ps (%s)" $group $latency $floor $ceiling $name]
+  } else {
+    lassign [dict get $budgets [dict get $instances $group] inside $corner] floor ceiling
+    set latency [expr {$latency - [delivered $group]}]
+    set line [format "%-8s inside   %6.1f ps, window %s to %s ps (%s)" $group $latency $floor $ceiling $name]
+  }
+  if {$latency < $floor || $latency > $ceiling} {
     miss $line
   } else {
     puts "  ok   $line"
