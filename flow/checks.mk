@@ -11,7 +11,7 @@ UTILIZATION_CHECKS = $(foreach level,$(PARTITIONS),check-utilization-$(level))
   $(SCAN_CHECKS) $(HOLD_CHECKS) $(SLVT_CHECKS) $(UTILIZATION_CHECKS)
 
 checks: check-four-state $(SCAN_CHECKS) $(HOLD_CHECKS) $(SLVT_CHECKS) $(UTILIZATION_CHECKS) check-channels \
-  check-flat-timing check-proofs
+  check-flat-timing check-proofs check-abstracts
 
 # MUTANT PROOFS
 # The surviving mutants that are equivalent where their outputs are read (see the mutant notes in doc/).
@@ -109,7 +109,7 @@ check-cases:
 	cp tests/cases/view_checks.lib $(CASES)/view_checks.lib
 	! python3 scripts/view_checks.py $(CASES)/view_checks.lib tests/cases/view_checks.table \
 	  > $(CASES)/view_checks.log 2>&1
-	grep 'pin valid_in has a hold_rising check that the table does not give' $(CASES)/view_checks.log
+	grep 'pin valid_in has a hold_rising check on clk that the table does not give' $(CASES)/view_checks.log
 	cmp tests/cases/view_checks.lib $(CASES)/view_checks.lib
 
 	patch -s -o - tb/fla_stack_tb.sv tests/cases/fla_stack_tb.dry_late.patch > $(CASES)/fla_stack_tb.sv

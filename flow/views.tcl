@@ -24,15 +24,26 @@ if {$corner == "slow"} {
 # the clock's edge and without uncertainty, and scripts/view_checks.py writes
 # the values over the model's. The check's value is then the required time
 # less the arrival: hold takes -slack, setup the period less slack.
-set clock [get_clocks clk]
-set period [get_property $clock period]
-set_clock_uncertainty -setup 0 $clock
-set_clock_uncertainty -hold 0 $clock
-set inputs [get_ports -filter "direction == input && name != clk"]
-set_input_delay 0 -clock $clock $inputs
+set inputs [get_ports -filter "direction == input"]
+set clocks [all_clocks]
+foreach clock $clocks {
+  set_clock_uncertainty -setup 0 $clock
+  set_clock_uncertainty -hold 0 $clock
+}
+set clock_sources {}
+foreach clock $clocks {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set data_inputs [lmap port $inputs { expr {[get_full_name $port] in $clock_sources ? [continue] : $port} }]
 
-proc check_value {port edge delay} {
-  set ends [find_timing_paths -path_delay $delay -${edge}_from $port -group_path_count 1 -endpoint_path_count 1]
+# A check counts only paths that the clock captures from the pin. The SDC's
+# delays cannot be unset where they name a reference pin, so the other
+# clocks' delays are moved out of reach instead.
+proc check_value {clock port edge delay} {
+  set ends [find_timing_paths -path_delay $delay -${edge}_from $port -to $clock \
+    -group_path_count 1 -endpoint_path_count 1]
   if {$ends == {}} {
     return -
   }
@@ -40,18 +51,29 @@ proc check_value {port edge delay} {
   if {$delay == "min"} {
     return [format %.5f [expr {-$slack}]]
   }
-  format %.5f [expr {$::period - $slack}]
+  format %.5f [expr {[get_property $clock period] - $slack}]
 }
 
 set table [open $out/${level}_$corner.checks w]
-foreach port $inputs {
-  set values {}
-  foreach edge {rise fall} {
-    foreach delay {min max} {
-      lappend values [check_value $port $edge $delay]
+foreach clock $clocks {
+  foreach other $clocks {
+    if {$other != $clock} {
+      set_input_delay -max -1e6 -clock $other $data_inputs
+      set_input_delay -min 1e6 -clock $other $data_inputs
     }
   }
-  puts $table "[get_full_name $port]\t[join $values \t]"
+  set_input_delay 0 -clock $clock $data_inputs
+  foreach port $data_inputs {
+    set values {}
+    foreach edge {rise fall} {
+      foreach delay {min max} {
+        lappend values [check_value $clock $port $edge $delay]
+      }
+    }
+    if {$values != {- - - -}} {
+      puts $table "[get_full_name $port]\t[get_full_name $clock]\t[join $values \t]"
+    }
+  }
 }
 close $table
 exec python3 scripts/view_checks.py $library $out/${level}_$corner.checks >@stdout 2>@stderr

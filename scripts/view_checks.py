@@ -3,10 +3,10 @@
 
 write_timing_model leaves the SDC's derates out of the checks at input pins,
 so flow/views.tcl times each check again and writes a table of them: one line
-a pin, then its rise hold, rise setup, fall hold and fall setup in ps, or '-'
-where no path is constrained. This script writes those values over the
+a pin and clock, then the rise hold, rise setup, fall hold and fall setup in
+ps, or '-' where no path is constrained. This script writes those values over the
 scalar constraints of the pin's hold_rising and setup_rising groups related
-to clk, in place.
+to that clock, in place.
 
 Usage: view_checks.py LIBERTY TABLE
 
@@ -29,9 +29,9 @@ def read_table(path):
     values = {}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 5:
-            fail(f"{path}:{number}: expected a pin and four values, read {line.strip()!r}")
-        pin, *checks = fields
+        if len(fields) != 6:
+            fail(f"{path}:{number}: expected a pin, a clock and four values, read {line.strip()!r}")
+        pin, clock, *checks = fields
         parsed = []
         for value in checks:
             if value == "-":
@@ -41,9 +41,9 @@ def read_table(path):
                 parsed.append(float(value))
             except ValueError:
                 fail(f"{path}:{number}: {value!r} is not a number")
-        if pin in values:
-            fail(f"{path}:{number}: pin {pin} given twice")
-        values[pin] = parsed
+        if (pin, clock) in values:
+            fail(f"{path}:{number}: pin {pin} given twice for {clock}")
+        values[(pin, clock)] = parsed
     if not values:
         fail(f"{path}: no pins")
     return values
@@ -87,14 +87,15 @@ def main():
             group = body[timing.end() - 1:group_end(body, timing.end() - 1)]
             kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", group)
             related = re.search(r'related_pin\s*:\s*"?(\w+)"?\s*;', group)
-            if not kind or kind.group(1) not in CHECKS or not related or related.group(1) != "clk":
+            if not kind or kind.group(1) not in CHECKS or not related:
                 continue
-            if pin not in values:
-                fail(f"{library}: pin {pin} has a {kind.group(1)} check that the table does not give")
+            key = (pin, related.group(1))
+            if key not in values:
+                fail(f"{library}: pin {pin} has a {kind.group(1)} check on {key[1]} that the table does not give")
             rise_index, fall_index = CHECKS[kind.group(1)]
             new_group = group
             for name, index in (("rise_constraint", rise_index), ("fall_constraint", fall_index)):
-                value = values[pin][index]
+                value = values[key][index]
                 constraint = re.search(name + r'\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([-\d.eE+]+)"\s*\)\s*;\s*\}',
                                        new_group)
                 if not constraint:
@@ -105,17 +106,17 @@ def main():
                     fail(f"{library}: pin {pin} has a {kind.group(1)} {name} that the table does not give")
                 shifts.append(value - float(constraint.group(2)))
                 new_group = (new_group[:constraint.start(2)] + f"{value:.5f}" + new_group[constraint.end(2):])
-                seen.add((pin, index))
+                seen.add((key, index))
                 written += 1
             new_body = new_body.replace(group, new_group, 1)
         pieces.append(text[position:start])
         pieces.append(new_body)
         position = end
     pieces.append(text[position:])
-    for pin, checks in values.items():
+    for key, checks in values.items():
         for index, value in enumerate(checks):
-            if value is not None and (pin, index) not in seen:
-                fail(f"{library}: the table gives pin {pin} a check that the view lacks")
+            if value is not None and (key, index) not in seen:
+                fail(f"{library}: the table gives pin {key[0]} a check on {key[1]} that the view lacks")
     if written == 0:
         fail(f"{library}: no setup or hold check found")
     open(library, "w").write("".join(pieces))

@@ -105,10 +105,10 @@ its files are copied here.
 | `bash .ci/run` | the test command: lock, design, bench, mutants and coverage at every level, the stack flow through global placement with its early run and the floorplan check, and early runs of the lane and top |
 | `make place-fla_lane` (also `fla_stack`, `fla_top`) | synthesis, floorplan, grid, scan swap and placement of one level |
 | `make partitions` | both partitions placed, with their views for the top |
-| `make gds-fla_lane views-fla_lane` (also `fla_stack`) | a partition through its tree, routing, ECO, fill, final files, GDS and its views at every corner; `handoff-fla_lane` adds the netlist, SPEF and SDC |
+| `make gds-fla_lane views-fla_lane` (also `fla_stack`) | a partition through its tree, routing, ECO, fill, final files, GDS and its views at every corner |
 | `make gds-fla_top` | the top from placement to GDS on the partitions' final views |
-| `make handoff` | the hand-off views of every level, with a manifest |
-| `make flat-timing` | the flat timing reports across the hierarchy at both corners |
+| `make handoff` | every level's GDS (the top's with both partitions merged), LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/handoff`, after `check-abstracts`, with `MANIFEST` (commit, tree state, sign-off state, size and sha256 of each file); `handoff-fla_lane` (also `fla_stack`, `fla_top`) builds one level's folder |
+| `make flat-timing` | flat timing over all three levels at SS and FF in both modes into `build/flat_timing`, with `flat_timing.rst` for the run records (`FLAT_SOURCE=` names the run that built the databases) |
 | `make checks`, `make check-cases` | the project's own checks, and each check against its bad input |
 | `make signoff` | every level to GDS, each level's whole sign-off run, and every project check |
 | `signoff run signoff/fla_top.toml` | the whole sign-off of a level (also `fla_lane`, `fla_stack`) |
