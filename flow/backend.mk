@@ -29,7 +29,7 @@ endef
 define BACKEND_RULES
 
 # CLOCK TREE, ROUTING AND ECO
-$(call ROUTE_STAGE_RULES,$(1),place,cts,cts,flow/scan_order.tcl)
+$(call ROUTE_STAGE_RULES,$(1),place,cts,cts,flow/scan_order.tcl flow/tree_helpers.tcl)
 $(call ROUTE_STAGE_RULES,$(1),cts,grt,global_route)
 $(call ROUTE_STAGE_RULES,$(1),grt,route,detail_route)
 

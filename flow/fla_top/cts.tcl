@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/tree_helpers.tcl
 source flow/fla_top/partition_views.tcl
 load_stage place
 check_partition_views
@@ -17,10 +18,6 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set root_buffer BUFx12_ASAP7_75t_L
 
 # HELPERS
-proc sta_pin {iterm} {
-  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
 proc microns {dbu} {
   ord::dbu_to_microns $dbu
 }
@@ -30,55 +27,7 @@ proc center {box} {
 }
 
 # SCAN ENABLE TREE
-# Case analysis holds scan_en in both modes, so repair leaves it alone, and the
-# port reached all 3,500 flops directly. Its loads get local buffers in two
-# levels, as in the partitions.
-proc group_loads {net_name size} {
-  set block [ord::get_db_block]
-  set net [$block findNet $net_name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y $iterm]
-    }
-  }
-  if {[llength $loads] <= $size} {
-    return 0
-  }
-  set die [$block getDieArea]
-  set groups [expr {([llength $loads] + $size - 1) / $size}]
-  set bands [expr {max(1, int(sqrt($groups)))}]
-  set band_height [expr {[$die dy] / $bands + 1}]
-  set ordered {}
-  foreach load [lsort -integer -index 1 $loads] {
-    lassign $load x y
-    set band [expr {($y - [$die yMin]) / $band_height}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend ordered [list $band $key {*}$load]
-  }
-  set ordered [lsort -integer -index 1 $ordered]
-  set ordered [lsort -integer -index 0 $ordered]
-  set count 0
-  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
-    set chunk [lrange $ordered $first [expr {$first + $size - 1}]]
-    set pins [lmap load $chunk { sta_pin [lindex $load 4] }]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $chunk { lindex $load 2 }]] / [llength $chunk]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $chunk { lindex $load 3 }]] / [llength $chunk]}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list [microns $x] [microns $y]] \
-      -buffer_name scan_enable_buffer -net_name scan_enable
-    incr count
-  }
-  return $count
-}
-
-set scan_net [[$block findBTerm scan_en] getNet]
-set first_level [group_loads [$scan_net getName] 24]
-estimate_parasitics -placement
-set second_level [group_loads [$scan_net getName] 16]
-puts "Scan enable buffers: $first_level and $second_level"
-detailed_placement
-estimate_parasitics -placement
+scan_enable_tree [[[$block findBTerm scan_en] getNet] getName]
 
 # MACRO CLOCK PINS OFF
 # The tree builder would put the partitions and the quota SRAM on one macro
@@ -355,10 +304,6 @@ proc pin_latency {pin} {
   dict map {corner seconds} [dict get $found clk] { expr {$seconds * 1e12} }
 }
 
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
 # The top's own registers, partitions and SRAM left out.
 proc own_latencies {{clock clk}} {
   set found [dict create]
@@ -430,35 +375,6 @@ puts "Register padding: $registers buffers"
 # QUOTA SRAM
 # Its clock pins go to the leaf of the ungated register tree nearest to it, in
 # place of a leaf buffer, so that it sees about the latency of the flops around it.
-proc ungated_leaves {} {
-  set leaves {}
-  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [[[$iterm getInst] findITerm Y] getNet]
-        if {$output != "NULL"} {
-          lappend nets $output
-        }
-      } elseif {[string match SDF* $master]} {
-        incr flops
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$flops > 0 && $driver != "NULL"} {
-      lappend leaves [list $net [$driver getInst]]
-    }
-  }
-  return $leaves
-}
-
 set sram_pins {}
 foreach iterm $macro_clock_pins {
   if {[string match fake* [[[$iterm getInst] getMaster] getName]]} {
@@ -468,17 +384,7 @@ foreach iterm $macro_clock_pins {
 set sram_buffers {}
 if {[llength $sram_pins] > 0} {
   lassign [[lindex $sram_pins 0] getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach leaf [ungated_leaves] {
-    lassign $leaf net inst
-    lassign [$inst getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $inst
-    }
-  }
+  set best [lindex [nearest_leaf [ungated_leaves] $x $y] 1]
   set sram [[lindex $sram_pins 0] getInst]
   set location [list [microns $x] [microns $y]]
   set inst [add_buffer quota_sram_clock BUFx8_ASAP7_75t_L $location [[$best findITerm A] getNet] $sram_pins]
