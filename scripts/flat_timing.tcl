@@ -90,29 +90,8 @@ if {$mode == "shift"} {
   puts "shift mode: scan_en held at 1 on [llength $scan_enables] scan flop SE pins instead of its port"
 }
 
-# Budget windows in ps from an SDC's clock_latency_budget, read without running the rest of the file
-proc read_budget {path} {
-  set file [open $path]
-  set command ""
-  while {[gets $file line] >= 0} {
-    if {$command == "" && ![regexp {^\s*set\s+clock_latency_budget\s} $line]} {
-      continue
-    }
-    append command $line \n
-    if {[info complete $command]} {
-      break
-    }
-  }
-  close $file
-  if {$command == ""} {
-    fail "$path has no clock_latency_budget"
-  }
-  set reader [interp create -safe]
-  $reader eval $command
-  set budget [$reader eval {set clock_latency_budget}]
-  interp delete $reader
-  return $budget
-}
+# BUDGETS
+source flow/latency_budget.tcl
 
 set budgets [dict create fla_top [read_budget constraints/fla_top.func.sdc]]
 foreach level $partitions {

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/tree_helpers.tcl
+source flow/latency_budget.tcl
 source flow/fla_top/partition_views.tcl
 load_stage place
 check_partition_views
@@ -259,31 +260,6 @@ read_constraints
 estimate_parasitics -placement
 
 # LATENCY BUDGETS
-# The windows in ps come from each level's SDC, read in a safe interpreter
-# without the rest of the file.
-proc read_budget {path} {
-  set file [open $path]
-  set command ""
-  while {[gets $file line] >= 0} {
-    if {$command == "" && ![regexp {^\s*set\s+clock_latency_budget\s} $line]} {
-      continue
-    }
-    append command $line \n
-    if {[info complete $command]} {
-      break
-    }
-  }
-  close $file
-  if {$command == ""} {
-    fail "$path has no clock_latency_budget"
-  }
-  set reader [interp create -safe]
-  $reader eval $command
-  set budget [$reader eval {set clock_latency_budget}]
-  interp delete $reader
-  return $budget
-}
-
 set budgets [dict create fla_top [dict get [read_budget $::env(SDC_FILE)] own]]
 foreach partition {fla_lane fla_stack} {
   dict set budgets $partition [dict get [read_budget constraints/$partition.func.sdc] delivered]
