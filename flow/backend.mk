@@ -16,6 +16,9 @@ KIT_TECH = $(KIT_DIR)/KLayout/asap7.lyt
 CELL_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS = $(foreach vt,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# Shared scripts that the ECO rounds source.
+ECO_HELPERS = flow/eco_helpers.tcl flow/tree_helpers.tcl
+
 # Rules of one partition from placement to views: $(1) is the level, $(2) the
 # stage before.
 define ROUTE_STAGE_RULES
@@ -36,13 +39,13 @@ $(call ROUTE_STAGE_RULES,$(1),grt,route,detail_route)
 # The ECO runs in two rounds on one script, the second from the first one's
 # routed result.
 build/$(1)/eco1.sha: build/$(1)/route.odb FORCE
-	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/eco.tcl flow/eco_route.tcl
+	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/eco.tcl flow/eco_route.tcl $$(ECO_HELPERS)
 
 build/$(1)/eco1.odb: build/$(1)/eco1.sha
 	$$(call RUN,$(1)) ECO_FROM=route ECO_TO=eco1 $$(OPENROAD) flow/eco.tcl 2>&1 | tee build/$(1)/eco1.log
 
 build/$(1)/eco.sha: build/$(1)/eco1.odb FORCE
-	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/eco.tcl flow/eco_route.tcl
+	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/eco.tcl flow/eco_route.tcl $$(ECO_HELPERS)
 
 build/$(1)/eco.odb: build/$(1)/eco.sha
 	$$(call RUN,$(1)) ECO_FROM=eco1 ECO_TO=eco $$(OPENROAD) flow/eco.tcl 2>&1 | tee build/$(1)/eco.log

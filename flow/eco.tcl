@@ -1,5 +1,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/tree_helpers.tcl
+source flow/eco_helpers.tcl
 
 # ROUNDS
 # The stage runs in two rounds, each a session of its own. The second starts
@@ -12,39 +14,7 @@ read_db $out/$from.odb
 prepare_design
 
 # EXTRACTED PARASITICS
-# Extraction drops the router's patches from the database in memory, so it
-# runs in a session of its own and this one reads its SPEF. ASAP7 has one
-# extraction rule set, read for both corners.
-set extract_script $out/$to.extract.tcl
-set script [open $extract_script w]
-puts $script "read_db $out/$from.odb"
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $script "write_spef $out/$from.spef"
-close $script
-exec openroad -no_init -threads 4 -exit $extract_script > $out/$to.extract.log 2>@1
-
-# Nets that the repair builds or changes are timed on estimates, which start
-# the resizer's own bookkeeping. Without them the new nets fell back to wire-load
-# models, and a new buffer sized for no wire drove 63.3 fF on the stack's
-# worst path (run r10). The estimates take M2's resistance, since the routed
-# stack read 130 ps worse than its placement estimate.
-set_wire_rc -signal -layer M2
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $out/$from.spef
-}
-
-# The constraints are read once the extracted parasitics are in, as sign-off
-# reads them: their port delays count from the register nearest the mean
-# clock arrival, picked when they are read. Read before, they picked another
-# register, and a scan input that the flow read at +4.3 ps of hold at SS read
-# -7.6 ps in sign-off (run r12). A port load set after the parasitics is timed
-# wrongly until they are read again, so they are.
-read_constraints
-foreach corner $corners {
-  read_spef -corner $corner $out/$from.spef
-}
+read_extracted $from $to 4
 
 # Hold is judged at both corners, since sign-off reads it at each. Repaired at
 # the fast corner alone, a scan input missed by 7.6 ps at SS (run r12).
@@ -64,11 +34,7 @@ set hold_margin 6
 lassign [worst_slacks] setup_before hold_before
 puts [format "Before ECO round %s: setup WNS %.1f ps at slow, hold WNS %.1f ps" $to $setup_before $hold_before]
 
-# Slew and load are judged with scan_en free, since sign-off's shift mode
-# switches the scan-enable tree that case analysis hides here.
-unset_case_analysis [get_ports scan_en]
-set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set_case_analysis 0 [get_ports scan_en]
+set electrical_before [electrical_misses]
 puts "Before ECO: $electrical_before slew and capacitance misses"
 
 # SPREAD CLOCK GATES
@@ -90,10 +56,6 @@ set gate_spread {}
 set spread_level [dict exists $gate_spread $level]
 if {$spread_level} {
   lassign [dict get $gate_spread $level] gate_span gate_group
-}
-
-proc sta_pin {iterm} {
-  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 proc register_groups {loads} {
@@ -159,28 +121,8 @@ if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $electrica
   exit
 }
 
-# Each net's pins, with their cells' masters and places, so that the nets that
-# the repair touches can be found afterwards.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  lsort $pins
-}
-
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+# NETLIST BEFORE
+lassign [netlist_before] pins_before masters_before
 
 # The gates' new buffers and the ties go in ahead of the guides, so that the
 # repair finds routes for their nets.
@@ -281,62 +223,12 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # HOLD LEFTOVERS
-# The hold repair can give up on a few endpoints (RSZ-0064): on the stack in
-# run r11 one scan input stayed at -21.8 ps. Each endpoint still under the
-# margin gets a delay cell ahead of its pin, if its setup slack can take it,
-# and the rounds repeat on what is left.
-set leftovers 0
-for {set round 1} {$round <= 4} {incr round} {
-  # Path ends go stale once the netlist changes, so names are taken first.
-  set pins {}
-  foreach scene {slow fast} {
-    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.5}]] {
-      lappend pins [get_full_name [$end pin]]
-    }
-  }
-  set pins [lsort -unique $pins]
-  if {$pins == {}} {
-    break
-  }
-  foreach name $pins {
-    set pin [get_pins $name]
-    set setup [get_property $pin slack_max]
-    if {$setup < $setup_margin + 40} {
-      puts [format "Hold leftover %s: setup slack %.1f ps leaves no room" $name $setup]
-      continue
-    }
-    incr leftovers
-    set net [get_full_name [get_nets -of_objects $pin]]
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [get_pins $name] \
-      -buffer_name hold_leftover$leftovers -net_name hold_leftover_net$leftovers
-    foreach changed [list $net hold_leftover_net$leftovers] {
-      est::estimate_parasitic_net [sta::find_net $changed]
-    }
-  }
-}
+set leftovers [repair_hold_leftovers $hold_margin $setup_margin]
 puts "ECO: $leftovers delay cells on hold leftovers"
 set_dont_use [get_lib_cells {HB*}]
 
 # LEGALIZE
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move. Left free, the legalizer shifted about a third of the lane's
-# cells by a site or two around 34 new buffers, and 7,933 nets lost their
-# wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] == "PLACED" && [dict exists $masters_before $name] &&
-      [dict get $masters_before $name] == [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "ECO: [llength $locked] cells held in place"
+puts "ECO: [legalize_changed $masters_before 0] cells held in place"
 
 # Only the wires of nets whose pins changed, moved or lost their cell are
 # taken off and routed again.

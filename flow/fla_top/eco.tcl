@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/eco_helpers.tcl
 read_db $out/route.odb
 prepare_design
 
@@ -13,31 +14,7 @@ proc run_session {name lines} {
 }
 
 # EXTRACTED PARASITICS
-# Extraction drops the router's patches from the database in memory, so it
-# runs in a session of its own and this one reads its SPEF.
-run_session extract [list \
-  "read_db $out/route.odb" \
-  "define_process_corner -ext_model_index 0 X" \
-  "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" \
-  "write_spef $out/route.spef"]
-
-# Nets that the repair builds or changes are timed on estimates with M2's
-# resistance, as in the partitions' ECO.
-set_wire_rc -signal -layer M2
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $out/route.spef
-}
-
-# The constraints are read once the extracted parasitics are in, as sign-off
-# reads them, since their port delays count from the register nearest the
-# mean clock arrival, picked when they are read (see the partitions' ECO).
-# A port load set after the parasitics is timed wrongly until they are read
-# again, so they are.
-read_constraints
-foreach corner $corners {
-  read_spef -corner $corner $out/route.spef
-}
+read_extracted route eco [thread_count]
 
 # Sign-off judges hold at every corner, so it is read at both.
 proc worst_slacks {} {
@@ -46,42 +23,14 @@ proc worst_slacks {} {
     [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
 }
 
-# Slew and load are judged with scan_en free, since sign-off's shift mode
-# switches the scan-enable tree that case analysis hides here.
-proc electrical_misses {} {
-  unset_case_analysis [get_ports scan_en]
-  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  set_case_analysis 0 [get_ports scan_en]
-  return $misses
-}
-
 lassign [worst_slacks] setup_before slow_hold_before fast_hold_before
 set electrical_before [electrical_misses]
 puts [format "Before ECO: setup WNS %.1f ps at slow, hold WNS %.1f ps at slow and %.1f ps at fast, %d slew and capacitance misses" \
   $setup_before $slow_hold_before $fast_hold_before $electrical_before]
 
-# NETS BEFORE
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  lsort $pins
-}
-
+# NETLIST BEFORE
 set block [ord::get_db_block]
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+lassign [netlist_before] pins_before masters_before
 
 # SCAN ENABLE PORT
 # Case analysis holds scan_en in both modes of the flow, so buffer_ports and
@@ -157,40 +106,8 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # HOLD LEFTOVERS
-# The hold repair can give up on a few endpoints (RSZ-0064). Each endpoint
-# still under the margin at either corner gets a delay cell ahead of its pin,
-# if its setup slack can take it, and the rounds repeat on what is left.
 set setup_margin 5
-set leftovers 0
-for {set round 1} {$round <= 4} {incr round} {
-  # Path ends go stale once the netlist changes, so names are taken first.
-  set pins {}
-  foreach scene {slow fast} {
-    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.5}]] {
-      lappend pins [get_full_name [$end pin]]
-    }
-  }
-  set pins [lsort -unique $pins]
-  if {$pins == {}} {
-    break
-  }
-  foreach name $pins {
-    set pin [get_pins $name]
-    set setup [get_property $pin slack_max]
-    if {$setup < $setup_margin + 40} {
-      puts [format "Hold leftover %s: setup slack %.1f ps leaves no room" $name $setup]
-      continue
-    }
-    incr leftovers
-    set net [get_full_name [get_nets -of_objects $pin]]
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [get_pins $name] \
-      -buffer_name hold_leftover$leftovers -net_name hold_leftover_net$leftovers
-    foreach changed [list $net hold_leftover_net$leftovers] {
-      est::estimate_parasitic_net [sta::find_net $changed]
-    }
-  }
-}
+set leftovers [repair_hold_leftovers $hold_margin $setup_margin]
 set_dont_use [get_lib_cells {HB*}]
 repair_electrical
 lassign [worst_slacks] setup_repair slow_hold_repair fast_hold_repair
@@ -198,34 +115,12 @@ puts [format "ECO repair: %d delay cells on hold leftovers, setup WNS %.1f ps, h
   $leftovers $setup_repair $slow_hold_repair $fast_hold_repair [electrical_misses]]
 
 # LEGALIZE
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move and the other nets keep their wires. The moving cells get a free
-# site on each side, as every cell had at the global route: packed in without
-# it, run r15's 829 hold buffers left the reroute 3,850 markers of pin access
-# and spacing in the channel under the stack.
-set locked {}
-set moving {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] == "PLACED" && [dict exists $masters_before $name] &&
-      [dict get $masters_before $name] == [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif {[$inst getPlacementStatus] == "PLACED"} {
-    lappend moving [string map {[ \\[ ] \\]} $name]
-  }
-}
-if {$moving != {}} {
-  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
-}
-detailed_placement
-if {$moving != {}} {
-  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, [llength $locked] held in place"
+# The moving cells get a free site on each side, as every cell had at the
+# global route: packed in without it, run r15's 829 hold buffers left the
+# reroute 3,850 markers of pin access and spacing in the channel under the
+# stack.
+set locked [legalize_changed $masters_before 1]
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $locked held in place"
 
 # REROUTE
 # Only the wires of nets whose pins changed, moved or lost their cell come
