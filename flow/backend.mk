@@ -17,7 +17,7 @@ CELL_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(KI
 CELL_GDS = $(foreach vt,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Shared scripts that the ECO rounds source.
-ECO_HELPERS = flow/eco_helpers.tcl flow/tree_helpers.tcl
+ECO_HELPERS = flow/eco_helpers.tcl flow/tree_helpers.tcl flow/reserve.tcl
 
 # Rules of one partition from placement to views: $(1) is the level, $(2) the
 # stage before.
@@ -33,7 +33,7 @@ define BACKEND_RULES
 
 # CLOCK TREE, ROUTING AND ECO
 $(call ROUTE_STAGE_RULES,$(1),place,cts,cts,flow/scan_order.tcl flow/tree_helpers.tcl)
-$(call ROUTE_STAGE_RULES,$(1),cts,grt,global_route)
+$(call ROUTE_STAGE_RULES,$(1),cts,grt,global_route,flow/reserve.tcl)
 $(call ROUTE_STAGE_RULES,$(1),grt,route,detail_route)
 
 # The ECO runs in two rounds on one script, the second from the first one's

@@ -193,12 +193,13 @@ proc route_guides {name} {
   write_db $out/$to.$name.odb
   set script [open $out/$to.$name.tcl w]
   puts $script "source flow/setup.tcl"
+  puts $script "source flow/reserve.tcl"
   puts $script "read_db $out/$to.$name.odb"
   puts $script "prepare_design"
   puts $script "foreach net \[\[ord::get_db_block\] getNets\] {"
   puts $script "  if {\[\$net getWire\] != \"NULL\"} { odb::dbWire_destroy \[\$net getWire\] }"
   puts $script "}"
-  puts $script "set_global_routing_layer_adjustment \$signal_layers 0.15"
+  puts $script "apply_routing_reserve"
   puts $script "global_route -congestion_iterations 100 -congestion_report_file $out/$to.$name.congestion.rpt -guide_file $out/$to.$name.guide"
   close $script
   exec openroad -no_init -threads 4 -exit $out/$to.$name.tcl > $out/$to.$name.log 2>@1

@@ -1,12 +1,10 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/reserve.tcl
 load_stage cts
 
 # ROUTING RESOURCES
-# The platform reserves a quarter of every layer. At that, the hold buffers
-# around the head cache overflowed M2 to M4. A tenth routed globally but left
-# the detailed router at 2,700 markers after three passes, so 15% is kept.
-set_global_routing_layer_adjustment $signal_layers 0.15
+apply_routing_reserve
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE

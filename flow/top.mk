@@ -16,7 +16,7 @@ endef
 # CLOCK TREES AND ROUTING
 $(eval $(call TOP_STAGE_RULES,cts,place,flow/fla_top/cts.tcl flow/fla_top/partition_views.tcl flow/tree_helpers.tcl \
   flow/latency_budget.tcl))
-$(eval $(call TOP_STAGE_RULES,grt,cts,flow/fla_top/global_route.tcl))
+$(eval $(call TOP_STAGE_RULES,grt,cts,flow/fla_top/global_route.tcl flow/fla_top/reserve.tcl))
 $(eval $(call TOP_STAGE_RULES,route,grt,flow/fla_top/detail_route.tcl))
 
 # ECO

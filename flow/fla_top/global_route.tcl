@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/fla_top/reserve.tcl
 load_stage cts
 
 # BLOCK EDGES
@@ -8,7 +9,6 @@ set lane_boxes [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] == "fla_lane" ? [$inst getBBox] : [continue]}
 }]
 set stack_box [[$block findInst u_stack] getBBox]
-set keepout_box [[lindex [$block getObstructions] 0] getBBox]
 set channel_bottom [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box yMax }]]]
 set channel_top [ord::dbu_to_microns [$stack_box yMin]]
 set strip_top [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box yMin }]]]
@@ -137,32 +137,8 @@ global_connect
 puts "Strip repeaters: $count of [llength $candidates] channel nets with sinks over $strip_span um away, at most [tcl::mathfunc::max 0 {*}[dict values $load]] over any point of the strip; $refused taken out again on their sinks' slack"
 
 # ROUTING RESOURCES
-# M2 and M3 keep the partitions' 15% for the pins of the top's own cells, and
-# M4 to M7 keep none, since the buses need every track that they can reach.
-set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4-M7 0.0
+apply_routing_reserve
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# CHANNEL RESERVE
-# The router fills the channel under the stack to its capacity, and the
-# detailed router's markers lay there among the registers, which fill 55 to
-# 75% of the rows. With the strip open, the channel and the top region north
-# of the keep-out keep a further reserve. Every box stops a gcell short of
-# the blocks and the keep-out, because a box over a blocked gcell underflows
-# the router's capacity (GRT-0113).
-set gcell 0.6
-set stack_left [ord::dbu_to_microns [$stack_box xMin]]
-set lane3_right [ord::dbu_to_microns [[[$block findInst u_lane3] getBBox] xMax]]
-set keepout_left [ord::dbu_to_microns [$keepout_box xMin]]
-set keepout_top [ord::dbu_to_microns [$keepout_box yMax]]
-set reserve_boxes [list \
-  [list [expr {$stack_left + $gcell}] [expr {$channel_bottom + $gcell}] $lane3_right [expr {$channel_top - $gcell}]] \
-  [list [expr {$keepout_left - 5.0}] [expr {$keepout_top + $gcell}] [expr {$stack_left - $gcell}] [expr {$keepout_top + 9.0}]]]
-foreach box $reserve_boxes {
-  foreach {layer adjustment} $channel_reserve {
-    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
-  }
-}
 
 # CELL SPACING
 # Every cell of the top is given a free site on each side and legalized

@@ -1,8 +1,14 @@
-# The channel reserve of the top's global route (see CHANNEL RESERVE in
-# flow/fla_top/global_route.tcl, which computes the same boxes inline): the
-# channel under the stack and the region north of the keep-out keep
-# channel_reserve of their tracks, on top of the layer adjustments. Every box
-# stops a gcell short of the blocks and the keep-out (GRT-0113).
+# ROUTING RESOURCES
+# M2 and M3 keep the partitions' 15% for the pins of the top's own cells, and
+# M4 to M7 keep none, since the buses need every track that they can reach.
+#
+# The router fills the channel under the stack to its capacity, and the
+# detailed router's markers lay there among the registers, which fill 55 to
+# 75% of the rows. With the strip open, the channel and the top region north
+# of the keep-out keep channel_reserve of their tracks on top of that. Every
+# box stops a gcell short of the blocks and the keep-out, because a box over a
+# blocked gcell underflows the router's capacity (GRT-0113). The global route
+# stage and the ECO's guide sessions apply the reserve alike.
 proc apply_routing_reserve {} {
   global channel_reserve
   set block [ord::get_db_block]
