@@ -1,5 +1,7 @@
+import os
 import re
 import sys
+import tempfile
 
 import pya
 
@@ -21,8 +23,10 @@ if top is None:
     print(f"Error: {def_file} has no cell {design}")
     sys.exit(1)
 
-# Cells from LEF hold only abstracts. They are emptied here and filled from the
-# kit's GDS. Vias and fill that the DEF itself defines stay.
+# STANDARD CELLS
+# Cells from LEF hold only abstracts, the partitions' too at the top. They are
+# emptied here and filled from the kit's GDS and the partitions' own streams.
+# Vias and fill that the DEF itself defines stay.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_") \
             and not cell.name.endswith("_DEF_FILL"):
@@ -30,6 +34,46 @@ for cell in layout.each_cell():
 
 for stream in gds_files.split():
     layout.read(stream)
+
+# PARTITIONS
+# Only the top is given partitions (level=stream). Each partition's stream
+# goes into its cleared abstract. Its standard cells are emptied first, since
+# the kit's copies are already read, and any other cell whose name the top
+# already uses (the router's vias above all) is renamed, because reading a
+# cell of a known name adds its shapes to it.
+partition_streams = globals().get("partitions", "").split()
+kit_cells = set()
+if partition_streams:
+    for stream in gds_files.split():
+        kit = pya.Layout()
+        kit.read(stream)
+        kit_cells.update(cell.name for cell in kit.each_cell())
+
+for entry in partition_streams:
+    level, stream = entry.split("=", 1)
+    if layout.cell(level) is None:
+        print(f"Error: {def_file} places no {level}")
+        sys.exit(1)
+    if not os.path.exists(stream):
+        print(f"Error: {stream} does not exist, so {level} has no layout")
+        sys.exit(1)
+    partition = pya.Layout()
+    partition.read(stream)
+    if partition.cell(level) is None:
+        print(f"Error: {stream} has no cell {level}")
+        sys.exit(1)
+    for cell in partition.each_cell():
+        if cell.name == level:
+            continue
+        if cell.name in kit_cells:
+            cell.clear()
+        elif layout.cell(cell.name) is not None:
+            cell.name = f"{level}_{cell.name}"
+    with tempfile.TemporaryDirectory() as folder:
+        copy = os.path.join(folder, f"{level}.gds")
+        partition.write(copy)
+        layout.read(copy)
+    print(f"Merged {level} from {stream}")
 
 # SINGLE TOP CELL
 result = pya.Layout()

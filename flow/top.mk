@@ -38,10 +38,10 @@ build/fla_top/final.odb build/fla_top/final.v build/fla_top/final.def build/fla_
 # GDS
 # Each partition's own stream replaces its abstract.
 build/fla_top/gds.sha: build/fla_top/final.def $(TOP_PARTITION_GDS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/fla_top/gds.py $(CELL_GDS) $(LEFS_fla_top)
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/gds.py $(CELL_GDS) $(LEFS_fla_top)
 
 build/fla_top/final.gds: build/fla_top/gds.sha
-	klayout -zz -r flow/fla_top/gds.py -rd tech=$(KIT_TECH) -rd design=fla_top \
+	klayout -zz -r flow/gds.py -rd tech=$(KIT_TECH) -rd design=fla_top \
 	  -rd def_file=build/fla_top/final.def -rd out_file=$@ -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd lefs='$(abspath $(CELL_LEFS) $(LEFS_fla_top))' -rd gds_files='$(CELL_GDS)' \
 	  -rd partitions='$(foreach level,$(PARTITIONS),$(level)=build/$(level)/final.gds)' 2>&1 | tee build/fla_top/gds.log
