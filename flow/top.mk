@@ -15,12 +15,14 @@ build/fla_top/$(1).odb: build/fla_top/$(1).sha
 endef
 
 # CLOCK TREES AND ROUTING
-$(eval $(call TOP_STAGE_RULES,cts,place,flow/fla_top/cts.tcl flow/fla_top/partition_views.tcl))
-$(eval $(call TOP_STAGE_RULES,grt,cts,flow/fla_top/global_route.tcl))
+$(eval $(call TOP_STAGE_RULES,cts,place,flow/fla_top/cts.tcl flow/fla_top/partition_views.tcl flow/tree_helpers.tcl \
+  flow/latency_budget.tcl))
+$(eval $(call TOP_STAGE_RULES,grt,cts,flow/fla_top/global_route.tcl flow/fla_top/reserve.tcl))
 $(eval $(call TOP_STAGE_RULES,route,grt,flow/fla_top/detail_route.tcl))
 
 # ECO
-$(eval $(call TOP_STAGE_RULES,eco,route,flow/fla_top/eco.tcl flow/eco_route.tcl flow/fla_top/reserve.tcl flow/budget.tcl))
+$(eval $(call TOP_STAGE_RULES,eco,route,flow/fla_top/eco.tcl flow/eco_route.tcl flow/eco_helpers.tcl \
+  flow/fla_top/reserve.tcl flow/latency_budget.tcl))
 
 # The detailed route and the ECO's reroute run with eight threads, since they
 # take most of the top's build. A route depends on its thread count, so it is
@@ -37,10 +39,10 @@ build/fla_top/final.odb build/fla_top/final.v build/fla_top/final.def build/fla_
 # GDS
 # Each partition's own stream replaces its abstract.
 build/fla_top/gds.sha: build/fla_top/final.def $(TOP_PARTITION_GDS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/fla_top/gds.py $(CELL_GDS) $(LEFS_fla_top)
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/gds.py $(CELL_GDS) $(LEFS_fla_top)
 
 build/fla_top/final.gds: build/fla_top/gds.sha
-	klayout -zz -r flow/fla_top/gds.py -rd tech=$(KIT_TECH) -rd design=fla_top \
+	klayout -zz -r flow/gds.py -rd tech=$(KIT_TECH) -rd design=fla_top \
 	  -rd def_file=build/fla_top/final.def -rd out_file=$@ -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd lefs='$(abspath $(CELL_LEFS) $(LEFS_fla_top))' -rd gds_files='$(CELL_GDS)' \
 	  -rd partitions='$(foreach level,$(PARTITIONS),$(level)=build/$(level)/final.gds)' 2>&1 | tee build/fla_top/gds.log

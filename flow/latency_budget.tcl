@@ -1,5 +1,5 @@
-# The clock latency windows in ps, from an SDC's clock_latency_budget, read in
-# a safe interpreter without the rest of the file.
+# Reads the clock_latency_budget of an SDC, the windows in ps, in a safe
+# interpreter, so that nothing else in the file runs. The caller gives fail.
 proc read_budget {path} {
   set file [open $path]
   set command ""
