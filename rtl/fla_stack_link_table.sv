@@ -11,12 +11,16 @@ module fla_stack_link_table (
 );
 
   localparam int SLOTS = fla_pkg::SLOTS;
+  localparam int COLUMNS = 16;              // entries a row
+  localparam int ROWS = SLOTS / COLUMNS;
 
   logic                    pending;
   logic [8:0]              pending_slot;
   logic [8:0]              pending_link;
   logic [SLOTS-1:0][8:0]   links;
-  logic [SLOTS-1:0]        read_row;
+  logic [COLUMNS-1:0]      read_column;
+  logic [ROWS-1:0]         read_row;
+  logic [ROWS-1:0][8:0]    row_links;
 
   // WRITE REGISTER
   // A write lands one cycle late so that each entry's clock gate is enabled
@@ -53,14 +57,36 @@ module fla_stack_link_table (
     end
 
     assign links[i] = link;
-    assign read_row[i] = read_slot == 9'(i);
   end
 
   // READ
+  // Each row of 16 entries is read into a kept net, so that synthesis cannot
+  // pair entries of different rows. A single tree over all 512 paired them
+  // differently for each bit, and placement then spread an entry's registers
+  // far beyond what its clock gate drives. The placement puts each row in a
+  // tile of its own.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    assign read_column[c] = read_slot[3:0] == 4'(c);
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    (* keep *) logic [8:0] row_link;
+
+    always_comb begin
+      row_link = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        row_link = row_link | (links[r * COLUMNS + c] & {9{read_column[c]}});
+      end
+    end
+
+    assign row_links[r] = row_link;
+    assign read_row[r] = read_slot[8:4] == 5'(r);
+  end
+
   always_comb begin
     read_link = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      read_link = read_link | (links[i] & {9{read_row[i]}});
+    for (int r = 0; r < ROWS; r++) begin
+      read_link = read_link | (row_links[r] & {9{read_row[r]}});
     end
   end
 
