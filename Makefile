@@ -94,7 +94,8 @@ build/$(1)/scan.odb: build/$(1)/scan.sha
 
 # GLOBAL PLACEMENT AND SCAN STITCH
 build/$(1)/global_place.sha: build/$(1)/scan.odb FORCE
-	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/global_place.tcl flow/stitch.tcl flow/clones.tcl
+	@$$(STAMP) $$@ $$< $$(SDC_$(1)) $$(call COMMON_SCRIPTS,$(1)) flow/global_place.tcl flow/stitch.tcl flow/clones.tcl \
+	  $$(wildcard flow/$(1)/preplace.tcl)
 
 build/$(1)/global_place.odb: build/$(1)/global_place.sha
 	$$(call RUN,$(1)) $$(OPENROAD) flow/global_place.tcl 2>&1 | tee build/$(1)/global_place.log

@@ -1,6 +1,15 @@
 source flow/setup.tcl
 load_stage scan
 
+# DESIGNED PLACEMENT
+# A level that sets preplace_script places some cells there ahead of global
+# placement and lists them in preplaced. They are FIRM while the rest is
+# placed, and PLACED after it.
+set preplaced {}
+if {[info exists preplace_script]} {
+  source $preplace_script
+}
+
 # GLOBAL PLACEMENT
 # A level that sets place_routability also spreads cells where the router's
 # estimate is crowded.
@@ -9,6 +18,9 @@ if {[info exists place_routability] && $place_routability} {
   lappend place_options -routability_driven
 }
 global_placement -timing_driven -density $place_density {*}$place_options
+foreach inst $preplaced {
+  $inst setPlacementStatus PLACED
+}
 
 # SPLIT CLOCK GATES
 # A level that sets split_gate_span splits its spread small clock gates here

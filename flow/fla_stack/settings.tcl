@@ -14,3 +14,10 @@ set place_density 0.62
 # on each side, and placement spreads where the router's estimate is crowded.
 set place_padding {u_link_table.* 2}
 set place_routability 1
+set preplace_script flow/fla_stack/preplace.tcl
+
+
+# CLOCK TREE
+# The tree and global-route stages estimate the clock slew at every register
+# clock pin at TT against the sign-off limit.
+set clock_slew_limit 60
