@@ -453,3 +453,12 @@ report_latency
 report_clock_skew -setup
 report_clock_skew -hold
 report_stage cts
+
+# CLOCK SLEW AT TT
+# A level that sets clock_slew_limit gets the slew at its register clock pins
+# estimated at TT, in a session of its own that reads this stage's parasitics.
+if {[info exists clock_slew_limit]} {
+  estimate_parasitics -placement -spef_file $out/cts.estimate.spef
+  exec env CORNERS=typical MACRO_LIBS_TYPICAL=$::env(MACRO_LIBS_SLOW) STAGE=cts \
+    SPEF_FILE=$out/cts.estimate_slow.spef openroad -no_init -exit scripts/clock_slew.tcl >@ stdout 2>@ stderr
+}

@@ -19,3 +19,12 @@ save_db grt
 # REPORTS
 estimate_parasitics -global_routing
 report_stage grt
+
+# CLOCK SLEW AT TT
+# A level that sets clock_slew_limit gets the slew at its register clock pins
+# estimated at TT, in a session of its own that reads this stage's parasitics.
+if {[info exists clock_slew_limit]} {
+  estimate_parasitics -global_routing -spef_file $out/grt.estimate.spef
+  exec env CORNERS=typical MACRO_LIBS_TYPICAL=$::env(MACRO_LIBS_SLOW) STAGE=grt \
+    SPEF_FILE=$out/grt.estimate_slow.spef openroad -no_init -exit scripts/clock_slew.tcl >@ stdout 2>@ stderr
+}
