@@ -362,9 +362,12 @@ module fla_stack_dram (
     end
   end
 
+  // The entry loads in every cycle that axi_rready is high, data or not, so
+  // that axi_rvalid reaches no clock gate. Ready falls after a beat is taken,
+  // which holds that beat until the entry is freed.
   fla_clock_gate u_refill_gate (
     .clk       (clk),
-    .enable    (r_capture),
+    .enable    (axi_rready),
     .scan_en   (scan_en),
     .gated_clk (refill_clk)
   );
