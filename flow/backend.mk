@@ -32,8 +32,8 @@ endef
 define BACKEND_RULES
 
 # CLOCK TREE, ROUTING AND ECO
-$(call ROUTE_STAGE_RULES,$(1),place,cts,cts,flow/scan_order.tcl flow/tree_helpers.tcl)
-$(call ROUTE_STAGE_RULES,$(1),cts,grt,global_route,flow/reserve.tcl)
+$(call ROUTE_STAGE_RULES,$(1),place,cts,cts,flow/scan_order.tcl flow/tree_helpers.tcl scripts/clock_slew.tcl)
+$(call ROUTE_STAGE_RULES,$(1),cts,grt,global_route,flow/reserve.tcl scripts/clock_slew.tcl)
 $(call ROUTE_STAGE_RULES,$(1),grt,route,detail_route)
 
 # The ECO runs in two rounds on one script, the second from the first one's
