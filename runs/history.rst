@@ -329,14 +329,28 @@ Known weaknesses
   the pool's mark falls or none comes after it.
 - The flow read setup about 6 ps more optimistic than sign-off on the routed
   lane in r07 (r09: 3.5 against 0.9 ps; r10: 11.9 against 9.4 ps).
-- The flow does not check the tree stage's clock slew at TT. The r10 stack's
-  tree stage estimated 2,506 register clock pins over 60 ps at TT, which only
-  sign-off found after routing.
-- The ECO's guide sessions apply the channel reserve through
-  ``flow/fla_top/reserve.tcl``, which repeats the box computation of the
-  global route stage's CHANNEL RESERVE instead of sharing it.
-- The top's tree script repeats helper procedures of the partitions' tree
-  script (``sta_pin``, ``ungated_leaves``, ``mean``, ``group_loads``, the
-  scan-enable tree). Its global route and GDS scripts repeat the partitions'
-  with other settings, and its budget reader repeats the flat-timing
-  script's.
+- The tree and global route stages report the TT clock slew only for a level
+  that sets ``clock_slew_limit`` (the stack since r18), and they report
+  rather than stop. The lane sets none.
+- The tree, ECO, global route and GDS stages of every level share their
+  common procedures (``flow/tree_helpers.tcl``, ``flow/eco_helpers.tcl``,
+  ``flow/reserve.tcl`` and ``flow/fla_top/reserve.tcl``, ``flow/gds.py``),
+  and the top's tree stage, its ECO and the flat timing script read the
+  latency budgets with one reader (``flow/latency_budget.tcl``). The
+  partitions' and the top's ECO keep their own guide sessions and reroute,
+  and the lane's and the stack's grid scripts stay separate.
+- ``optimize_mirroring`` picks different orientations from run to run with
+  the same script and inputs (2 cells on the lane, 3 pads on the top), so the
+  tree stage is not byte-reproducible and a repeated build reroutes.
+- The top's own hand-off view keeps ``write_timing_model``'s input checks
+  without derates, since its SDC's reference-pin delays on the AXI ports cannot be
+  replaced in the view session. The derated checks' handling of a second
+  clock has run on no design yet.
+- The stack's TT clock slew report at the tree and global route stages counts
+  the 8 bank clock pins, so it reads 9,183 pins where sign-off counts 9,175.
+- The specification's floorplan section places the link table in the middle
+  of the stack; r18 places it east of centre, against bank group 1. It also
+  gives the lane 655 north pins, where the lane's abstract has 656 with
+  ``clk``.
+- The ECO's clock balance judges its pads on estimates for the nets it
+  changes; flat timing has not yet read a top built with it.

@@ -405,3 +405,30 @@ record beside this file.
      - 
      - 2,048
      - 2,824.3
+   * - r17
+     - ``fla_top``
+     - rebuilt from placement on the partitions' views with derated input checks, clock balance in the ECO: stopped in the ECO's reroute (figures at global route, markers after the route)
+     - -29.9
+     - -44.5
+     - -74.7
+     - 4
+     - 494 (route)
+     - 2,805.4
+   * - r18
+     - ``fla_stack``
+     - link table as a placed array (rows of 16 kept in the RTL, entries clustered and tiled), refill gate on ``axi_rready``: global route, not routed
+     - -24.0
+     - -785.2
+     - +0.3
+     - 0
+     - 
+     - 7,665.0
+   * - r19
+     - ``fla_lane``
+     - an ECO reroute that keeps the other nets' wires, on r15's route: first round clean, second left 8 markers; not kept
+     - +22.6
+     - 0
+     - +6.2
+     - 
+     - 8
+     - 

@@ -63,28 +63,41 @@ Closed:
 
 - The specification, interface, review table and integration notes in `doc/`.
 - RTL of every unit at full size with `POOLS` = 16, frozen at eb6d5b0 (r09).
+  The stack's link table (read rows of 16 entries) and its refill clock gate
+  changed after it, with their reasons in r18.
 - The self-checking testbench, its eleven runs passing at every level, with
   the throughput and latency goals met, and the stack's own port bench.
 - The lane from RTL to GDS, SIGNOFF PASS on b8c01b5 (r15).
 - At the top: setup, hold, slew, structure, crossings and constrained (r16).
 - The project's checks, each seen failing on its case in `tests/cases/`.
+- The partitions' views carry their input checks with the SDC's derates,
+  which `write_timing_model` leaves out (r17: the lane's hold checks at FF
+  read 9.2 ps too well on average, the stack's setup checks at SS 20.4 ps).
 - CI, 17 of 17 steps in a fresh clone of 99f8193 (r16).
 
 Open, each listed in `signoff/pending`:
 
 - Flat timing on r16: setup -48.1 ps at SS inside the stack and -2.6 ps on
   `axi_rvalid`, hold -6.5 ps at FF into lanes 2 and 3, insertion 612.8 ps,
-  skew 155.6 ps at SS and 123.9 ps at FF, and the latency windows.
+  skew 155.6 ps at SS and 123.9 ps at FF, and the latency windows. The
+  derated views (r17), the ECO's clock balance (r17) and the stack's placed
+  link table (r18) address these, but no top has reached sign-off on them.
 - Stack setup: -48.1 ps on 91 endpoints (TNS -2.376 ns), the link table's read
-  into the pools' next slots.
+  into the pools' next slots. With the link table as a placed array (r18),
+  that path has +100.5 ps at global route, but setup reads -24.0 ps there on
+  other paths across the array. The stack is not routed on it yet.
 - Stack clock slew: 218.4 ps at TT on 3,495 of 9,175 clock pins, the link
-  table's.
+  table's. At r18's global route the estimate is 42.5 ps, none over 60 ps.
 - Stack slew: 7 pins over 320 ps at SS, worst 324.2 ps, and 4 at FF.
 - Top IR drop: 4.93% on VDD and 5.67% on VSS against 2.5%. The grid with feed
-  straps at the partitions' pin centres (18f3c4e) is not built yet.
+  straps at the partitions' pin centres (18f3c4e) was built in r17, whose run
+  stopped before sign-off, so its drop is not measured.
 - Top routing, DRC and LVS: 2,048 router markers, 14 of 17 rule items with 369
   markers, and 61 shorts, all above lane 2's north-west corner. The ECO with
-  thirty global-route rounds in its guide sessions (15cae82) has not run.
+  thirty global-route rounds in its guide sessions (15cae82) ran in r17 and
+  was stopped at 9,510 markers in its third pass, after a route that left
+  494 (452 at that corner). An ECO reroute that keeps the other nets' wires
+  was tried on the lane (r19) and not kept.
 - Top levels: open while the stack's own run is OPEN.
 
 Known weaknesses, and the mutants that survive with their reasons, are listed
