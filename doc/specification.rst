@@ -817,6 +817,10 @@ checks each partition and macro clock pin against them, with hold met across
 all boundaries in both modes. The ``ring_clk`` sinks are held only to the
 595 ps insertion limit, since that domain is asynchronous to ``clk``.
 
+A partition's Liberty views must carry its input setup and hold checks with
+the 5% derate. The timing model alone times them without it, which read a
+lane's hold at FF 9 ps better at the top than in flat timing (run r17).
+
 Targets
 -------
 
