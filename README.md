@@ -73,7 +73,8 @@ Closed:
 - The partitions' views carry their input checks with the SDC's derates,
   which `write_timing_model` leaves out (r17: the lane's hold checks at FF
   read 9.2 ps too well on average, the stack's setup checks at SS 20.4 ps).
-- CI, 17 of 17 steps in a fresh clone of 99f8193 (r16).
+- CI, 17 of 17 steps in a fresh clone of f9ae915 with an empty HOME, and
+  `make check-cases` on df33f00.
 
 Open, each listed in `signoff/pending`:
 
