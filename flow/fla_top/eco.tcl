@@ -252,9 +252,15 @@ set locked [legalize_changed $masters_before 1]
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $locked held in place"
 
 # REROUTE
-# Only the wires of nets whose pins changed, moved or lost their cell come
-# off. The global router ends its incremental route on the guides read above
-# with GRT-0265, so the touched nets take guides from a wire-free copy again.
+# The guides of the session below come from a global route of the whole top
+# on a copy without wires, so they no longer agree with the wires of the nets
+# that the ECO left alone. Routing only the touched nets on them did not
+# converge: 14,886 markers to 2,080 in eight passes on r16 (the route had left
+# 88), and 28,651 to 9,510 in four on r17 (the route had left 494), while each
+# pass took as long as one of the route's. So every wire comes off and the top
+# is routed again on those guides, with as many passes as the route stage: the
+# ECO then ends where a route of the changed top ends. The touched nets are
+# still counted for the record.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -264,25 +270,25 @@ foreach net [$block getNets] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] == [net_pins $net]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   incr touched
 }
-puts "ECO: $touched nets to route again"
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "ECO: $touched nets changed, every net's wires taken off ($unrouted nets) for a whole reroute"
 route_guides touched
 
-# Every pass visits the whole top and also works on the markers that the
-# route left, so the reroute stops after eco_passes passes, as many as the
-# route's own. With three, a scratch run of the top on the stack's route-stage
-# views (r13) rerouted 1,750 nets from 13,701 markers to 5,925 and 5,221, while
-# the route had dropped from 2,073 to 168 in its fourth pass. A stop on a pin
-# without an access point is handled as in flow/eco_route.tcl; a whole
-# reroute of the top is no last resort, so the stage then fails.
+# A stop on a pin without an access point is handled as in
+# flow/eco_route.tcl; with no wire left it would be the route stage's own
+# stop, so the stage then fails.
 set eco_passes $route_passes
 source flow/eco_route.tcl
-eco_detailed_route $out/eco 0 -output_drc $out/eco.drc.rpt -droute_end_iter [expr {$eco_passes - 1}] -verbose 1
+eco_detailed_route $out/eco 0 -output_drc $out/eco.drc.rpt -droute_end_iter [expr {$eco_passes - 1}] -verbose 1 \
+  -drc_report_iter_step 1
 if {![design_is_routed]} {
   fail "nets are left unrouted after the ECO"
 }
