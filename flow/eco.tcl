@@ -255,36 +255,6 @@ route_guides touched
 # with every wire off as the last resort.
 source flow/eco_route.tcl
 eco_detailed_route $out/$to 1 -output_drc $out/$to.drc.rpt -droute_end_iter 64 -verbose 1
-
-# The kept wires can leave markers that no pass clears: on the stack of r20
-# the reroute of 878 nets went 2,407, 644, 531, 408 and then stayed at 389
-# markers for sixty passes, where the route stage on the same placement had
-# ended at zero. The route's markers are counted from its report, and when
-# any is left every wire comes off and the level is routed again on the
-# guides read above, as the route stage routes it.
-proc marker_count {report} {
-  if {![file exists $report]} {
-    fail "the ECO's route wrote no marker report $report"
-  }
-  set channel [open $report]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-set markers [marker_count $out/$to.drc.rpt]
-if {$markers > 0} {
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-  }
-  puts "ECO: the reroute left $markers markers, so every net's wires come off ($unrouted nets) for a whole route"
-  file rename -force $out/$to.drc.rpt $out/$to.partial.drc.rpt
-  tee -file $out/$to.whole.log [list detailed_route -output_drc $out/$to.drc.rpt -droute_end_iter 64 -verbose 1]
-  puts "ECO: the whole route left [marker_count $out/$to.drc.rpt] markers"
-}
 if {![design_is_routed]} {
   fail "nets are left unrouted after the ECO"
 }
