@@ -29,18 +29,18 @@ fla_stack,bench_refill_free_per_kcycle,622
 fla_stack,bench_refill_reads_in_window,148
 fla_stack,bench_window_end_ns,3773
 fla_stack,bench_window_start_ns,1498
-fla_stack,cell_area_um2,8015.4
-fla_stack,core_area_um2,23350.4
-fla_stack,die_area_um2,24077.3
+fla_stack,cell_area_um2,7669.27
+fla_stack,core_area_um2,23307.5
+fla_stack,die_area_um2,24033.4
 fla_stack,excepted_endpoints,0
 fla_stack,exceptions,2
-fla_stack,hold_slack_ns,0.004958
+fla_stack,hold_slack_ns,0.006228
 fla_stack,period_ns,1.111
-fla_stack,power_mw,81.6004
-fla_stack,setup_slack_ns,-0.04805
-fla_stack,synth_cells,47554
+fla_stack,power_mw,82.3453
+fla_stack,setup_slack_ns,0.017658
+fla_stack,synth_cells,47302
 fla_stack,timed_endpoints,40326
-fla_stack,wire_length_um,540002
+fla_stack,wire_length_um,444815
 fla_top,bench_alloc_per_kcycle,4000
 fla_top,bench_cycles,34328
 fla_top,bench_first_alloc_latency_max,10
