@@ -354,3 +354,14 @@ Known weaknesses
   ``clk``.
 - The ECO's clock balance judges its pads on estimates for the nets it
   changes; flat timing has not yet read a top built with it.
+- The stack's ECO router report of r20 keeps 389 markers (181 of them
+  shorts) that sign-off's routing, DRC (53 of 264 windows) and LVS checks do
+  not find, and one short read in the final DEF names a net with no shape
+  there. A whole reroute repeats the report exactly, so the markers follow
+  the ECO's cell changes, not the routes; their cause is not known.
+- The stack's inside clock latency misses its window at the tree stage of
+  r20 (273.2 to 312.4 ps at SS against 255 to 305, 173.1 to 202.0 ps at FF
+  against 153 to 183). The stack's clk pin sits at x 47.5 um of its south
+  edge, and its port buffer drives about 108 um of wire to the register
+  tree's root (80.6 ps at SS at global route), so the FF latency is 0.635 of
+  the SS latency where the budget assumes 0.6.

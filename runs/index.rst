@@ -432,3 +432,30 @@ record beside this file.
      - 
      - 8
      - 
+   * - r20
+     - ``fla_stack``
+     - routed on r18's placement, one ECO round, GDS, views, whole sign-off recorded on 6fa4971; the router's report keeps 389 markers that a whole reroute repeats exactly
+     - +17.7
+     - 0
+     - +6.2
+     - 0
+     - 389 (router report)
+     - 7,669.3
+   * - r20
+     - ``fla_lane``
+     - tree stage again (shared scripts), the rest equal to r15: SIGNOFF PASS, figures unchanged
+     - +22.5
+     - 0
+     - +5.5
+     - 
+     - 0
+     - 1,713.7
+   * - r20
+     - ``fla_top``
+     - rebuilt on the r20 partitions, the ECO as a whole reroute: TODO
+     - -10.1
+     - -10.1
+     - -31.8
+     - 16
+     - 1,158 (route)
+     - 2,798.1

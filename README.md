@@ -16,46 +16,46 @@ the monitor keep-out (red) above lane 1 and the quota SRAM to the west.
 
 ## Status
 
-The design is not signed off. The figures below come from the lane's and the
-stack's runs of r15 and the top's run of r16, whose sign-off was recorded on
-commit fe6d5a4. Each column names the commit of its level's sign-off run. The
-SRAMs have typical-only Liberty views, so every timing and power figure that
-passes through them is an estimate. The top's own sign-off times the
-partitions by their abstracts, and the flat rows time the whole block.
+The design is not signed off: the lane and the stack are (r20), the top is
+not. The partitions' figures below come from their runs of r20, each signed
+off on the commit named in its column, and the top's from its run of r16,
+whose sign-off was recorded on fe6d5a4 on the partitions of r15. The SRAMs
+have typical-only Liberty views, so every timing and power figure that passes
+through them is an estimate. The top's own sign-off times the partitions by
+their abstracts, and the flat rows time the whole block.
 
-| target | limit | lane (r15, b8c01b5) | stack (r15, 45ab852) | top (r16, fe6d5a4) |
+| target | limit | lane (r20, 6fa4971) | stack (r20, a7b8286) | top (r16, fe6d5a4) |
 |---|---|---|---|---|
 | allocations and frees a kilocycle, four lanes | at least 4,000 each | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
 | first allocate response on a head-cache hit | at most 10 cycles | 10 | 10 | 10 |
 | bench runs | all pass | 11 of 11 | 11 of 11 | 11 of 11 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29, 20 | 29, 19 (with the port bench) | 30, 18 |
+| mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 30, 18 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 99.6%, 99.5% | 99.7%, 99.3% |
-| setup slack at SS | at least 0 | +22.5 ps | **-48.1 ps** (91 endpoints) | +1.4 ps |
-| hold slack at FF | at least 0 | +5.5 ps | +5.0 ps | +1.5 ps |
-| clock slew at TT | at most 60 ps | 25.0 ps | **218.4 ps** (3,495 pins) | 29.4 ps |
-| signal slew | at most 320 ps | 314.8 ps | **324.2 ps** (7 pins at SS) | 309.8 ps |
-| routing, DRC, LVS | clean | clean | clean | **2,048 markers, 369 DRC markers, 61 shorts** |
-| static IR drop, worst rail | 0.5%, top 2.5% | 0.35% | 0.28% | **5.67%** (VSS), 4.93% (VDD) |
-| power at TT, workload run | | 20.2 mW | 81.6 mW | 175.4 mW |
-| hold buffers | under 10% of cell area | 7.18% | 5.86% | 6.31% |
-| SLVT share | at most 35% of cells | 9.6% | 7.8% | 4.5% |
+| setup slack at SS | at least 0 | +22.5 ps | +17.7 ps | +1.4 ps |
+| hold slack at FF | at least 0 | +5.5 ps | +6.2 ps | +1.5 ps |
+| clock slew at TT | at most 60 ps | 25.0 ps | 37.0 ps | 29.4 ps |
+| signal slew | at most 320 ps | 314.8 ps | 314.3 ps | 309.8 ps |
+| routing, DRC, LVS | clean | clean | clean at sign-off (the router's report keeps 389 markers, see below) | **2,048 markers, 369 DRC markers, 61 shorts** |
+| static IR drop, worst rail | 0.5%, top 2.5% | 0.35% | 0.28% | **5.67%** (VSS), 4.93% (VDD); 2.13% estimated with the feed straps (r20) |
+| power at TT, workload run | | 20.2 mW | 82.3 mW | 175.4 mW |
+| hold buffers | under 10% of cell area | 7.18% | 1.91% | 6.31% |
+| SLVT share | at most 35% of cells | 9.6% | 7.2% | 4.5% |
 | starting utilization | lane 54%, stack 52% | 54.6% | 52.4% | |
 | channels between partitions | at most 12 um | | | 11.62 um |
-| die area | 3,780, 24,200, 70,400 um2 | 3,760.5 um2 | 24,077.3 um2 | 70,035.3 um2 |
+| die area | 3,780, 24,200, 70,400 um2 | 3,760.5 um2 | 24,033.4 um2 | 70,035.3 um2 |
 | flat clock insertion, late | at most 595 ps | | | **612.8 ps** at SS |
 | flat skew | at most 100 ps | | | **155.6 ps** at SS, **123.9 ps** at FF |
 | flat hold across boundaries, both modes | at least 0 | | | **-6.5 ps** at FF |
 | flat clock latency budget | the specification's windows | | | **missed**: lane 3 pin 314.3 ps, own registers from 428.0 ps |
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | **OPEN**, 24 checks | **OPEN**, 25 checks |
+| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **PASS**, 29 checks | **OPEN**, 25 checks |
 
-Misses are in bold. The stack's run on 45ab852 repeated the figures of its
-recorded run on 960087d (r14). The top's recorded run on fe6d5a4 ended SIGNOFF
-FAIL only on two pending rows with no miss left under them, and the whole run
-again on the same databases after 788345d removed them ends SIGNOFF OPEN. The flat rows come from `scripts/flat_timing.sh`
-on r16's final databases. The die areas are the recorded sign-off figures in
-`runs/signoff.csv`, measured before the die-area goals were added. The
-history behind these figures is in `runs/history.rst`, and the run table in
-`runs/index.rst`.
+Misses are in bold. The flat rows come from `scripts/flat_timing.sh` on
+r16's final databases, which hold the partitions of r15; no top has been
+built to its end on the partitions of r20. The die areas and figures are the
+recorded sign-off figures in `runs/signoff.csv`. The partitions' hold-buffer,
+SLVT, utilization and scan-flush rows are the project's checks on their r20 databases (all pass, the lane's with r15's figures). The history
+behind these figures is in `runs/history.rst`, the run table in
+`runs/index.rst`, and r20's record in `runs/r20-stack-routed-array-ir-estimate.rst`.
 
 ## Closed and open
 
@@ -65,41 +65,42 @@ Closed:
 - RTL of every unit at full size with `POOLS` = 16, frozen at eb6d5b0 (r09).
   The stack's link table (read rows of 16 entries) and its refill clock gate
   changed after it, with their reasons in r18.
-- The self-checking testbench, its eleven runs passing at every level, with
-  the throughput and latency goals met, and the stack's own port bench.
-- The lane from RTL to GDS, SIGNOFF PASS on b8c01b5 (r15).
+- The self-checking testbench, its runs passing at every level, with the
+  throughput and latency goals met, and the stack's own port bench.
+- The lane from RTL to GDS, SIGNOFF PASS (r15, again in r20 with the same
+  figures).
+- The stack from RTL to GDS on its link table placed as an array (r18, r20):
+  setup +17.7 ps (r14: -48.1 ps), TT clock slew 37.0 ps (218.4 ps), signal
+  slew 314.3 ps (324.2 ps), SIGNOFF PASS with 29 checks on a7b8286.
+- `axi_rvalid` reaches no clock gate since r18 (the refill gate opens on
+  `axi_rready`), which removes the flat setup path of r16 by design; flat
+  timing has not read it yet.
 - At the top: setup, hold, slew, structure, crossings and constrained (r16).
 - The project's checks, each seen failing on its case in `tests/cases/`.
 - The partitions' views carry their input checks with the SDC's derates,
-  which `write_timing_model` leaves out (r17: the lane's hold checks at FF
-  read 9.2 ps too well on average, the stack's setup checks at SS 20.4 ps).
-- CI, 17 of 17 steps in a fresh clone of f9ae915 with an empty HOME, and
-  `make check-cases` on df33f00.
+  which `write_timing_model` leaves out (r17).
+- CI_RESULT
 
 Open, each listed in `signoff/pending`:
 
 - Flat timing on r16: setup -48.1 ps at SS inside the stack and -2.6 ps on
   `axi_rvalid`, hold -6.5 ps at FF into lanes 2 and 3, insertion 612.8 ps,
-  skew 155.6 ps at SS and 123.9 ps at FF, and the latency windows. The
-  derated views (r17), the ECO's clock balance (r17) and the stack's placed
-  link table (r18) address these, but no top has reached sign-off on them.
-- Stack setup: -48.1 ps on 91 endpoints (TNS -2.376 ns), the link table's read
-  into the pools' next slots. With the link table as a placed array (r18),
-  that path has +100.5 ps at global route, but setup reads -24.0 ps there on
-  other paths across the array. The stack is not routed on it yet.
-- Stack clock slew: 218.4 ps at TT on 3,495 of 9,175 clock pins, the link
-  table's. At r18's global route the estimate is 42.5 ps, none over 60 ps.
-- Stack slew: 7 pins over 320 ps at SS, worst 324.2 ps, and 4 at FF.
-- Top IR drop: 4.93% on VDD and 5.67% on VSS against 2.5%. The grid with feed
-  straps at the partitions' pin centres (18f3c4e) was built in r17, whose run
-  stopped before sign-off, so its drop is not measured.
-- Top routing, DRC and LVS: 2,048 router markers, 14 of 17 rule items with 369
-  markers, and 61 shorts, all above lane 2's north-west corner. The ECO with
-  thirty global-route rounds in its guide sessions (15cae82) ran in r17 and
-  was stopped at 9,510 markers in its third pass, after a route that left
-  494 (452 at that corner). An ECO reroute that keeps the other nets' wires
-  was tried on the lane (r19) and not kept.
-- Top levels: open while the stack's own run is OPEN.
+  skew 155.6 ps at SS and 123.9 ps at FF, and the latency windows. No top on
+  the r20 partitions has reached its final database yet. The stack's inside
+  latency at its tree stage (273.2 to 312.4 ps at SS, 173.1 to 202.0 ps at FF)
+  already misses its window (255 to 305, 153 to 183 ps): its clk pin lies
+  about 108 um of wire from its tree's root.
+- Top IR drop: 4.93% on VDD and 5.67% on VSS against 2.5% (r16). With the
+  feed straps of 18f3c4e on r16's cells, a scratch run read 1.66% and 2.13%
+  (r20, an estimate); no top with that grid has been signed off.
+- Top routing, DRC and LVS (r16: 2,048 router markers, 369 DRC markers, 61
+  shorts), all above lane 2's north-west corner. The top of r20 left 1,158
+  markers after its route, 989 of them at that corner, where lane 2's 256
+  fill inputs enter on the west 18 um of its north edge from drivers in the
+  gap beside it and 897 nets cross the cut x = 160 um. The ECO now reroutes
+  the whole top on its guides (r20); fewer crossings at that corner need a
+  change to the lanes' pins or the top's data flow, not yet made.
+- Top levels: open until a top is signed off on the r20 partitions.
 
 Known weaknesses, and the mutants that survive with their reasons, are listed
 in `runs/history.rst`, section Known weaknesses.
