@@ -79,7 +79,7 @@ Closed:
 - The project's checks, each seen failing on its case in `tests/cases/`.
 - The partitions' views carry their input checks with the SDC's derates,
   which `write_timing_model` leaves out (r17).
-- CI_RESULT
+- CI, 17 of 17 steps in a fresh clone of 3f0e850 with an empty HOME.
 
 Open, each listed in `signoff/pending`:
 
