@@ -452,7 +452,7 @@ record beside this file.
      - 1,713.7
    * - r20
      - ``fla_top``
-     - rebuilt on the r20 partitions, the ECO as a whole reroute: TODO
+     - rebuilt on the r20 partitions, the ECO as a whole reroute: route 1,158 markers; the ECO's reroute had 3,539 after five of eight passes at landing (figures at global route)
      - -10.1
      - -10.1
      - -31.8

@@ -213,6 +213,13 @@ to 2,080 on r16 and from 28,651 to 9,510 on r17.
    * - ECO repair (estimates)
      - setup +5.3 ps, hold +23.1 ps at SS and +6.0 ps at FF, 8 slew and load misses; 202 buffers on 208 nets, 179 hold buffers, 388 cells in all (r17: 893); 767 nets changed
    * - guides for the whole reroute
-     - 23 minutes (r17's guide session: 95)
+     - 71 minutes of global route, ending with congestion (GRT-0115); r17's guide session took 95
+   * - whole reroute (8 threads), at landing
+     - 19,744, 7,610, 6,448, 3,750, 3,539 markers after its first five of eight passes (the route stage: 15,082, 4,932, 3,731, 1,671, 1,480)
 
-TODO: the whole reroute and after.
+The work was landed while the reroute ran, so this top has no ECO result,
+final database, sign-off or flat timing in this record. Its stages up to the
+route are saved in the build folder, and ``make`` goes on from the ECO. The
+whole reroute reads more markers pass for pass than the route stage did,
+since the ECO's 388 cells and 767 changed nets sit in the corner above lane 2
+where the route already left 989.
