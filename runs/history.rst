@@ -353,7 +353,8 @@ Known weaknesses
   gives the lane 655 north pins, where the lane's abstract has 656 with
   ``clk``.
 - The ECO's clock balance judges its pads on estimates for the nets it
-  changes; flat timing has not yet read a top built with it.
+  changes. Flat timing read a top built with it in r21, on a top whose ECO
+  reroute had left hold at -75.4 ps, so the balance is not judged yet.
 - The stack's ECO router report of r20 keeps 389 markers (181 of them
   shorts) that sign-off's routing, DRC (53 of 264 windows) and LVS checks do
   not find, and one short read in the final DEF names a net with no shape
@@ -365,3 +366,20 @@ Known weaknesses
   edge, and its port buffer drives about 108 um of wire to the register
   tree's root (80.6 ps at SS at global route), so the FF latency is 0.635 of
   the SS latency where the budget assumes 0.6.
+- The top's ECO as a whole reroute (since 6fa4971) ended r21 with 3,263
+  markers against the route's 1,158 and with worse timing than its repair's
+  estimate (setup -25.8 ps, hold -75.4 ps at FF, 205 slew misses), so the
+  ECO leaves the top worse than the route it starts from while the lane 2
+  corner stays congested.
+- Synthesis merges the four lanes' order registers, which hold equal values,
+  into one set kept in ``u_lane_regs3`` (80 flops, found in r21). Lane 0's
+  order bus then crosses the channel from above lane 3, and it is the worst
+  flat setup path of r21 (-75.5 ps at SS).
+- No lane can be placed mirrored at the top: its pins lie on M3 and M5 tracks
+  whose offsets (0.009 on 0.036 um, 0.012 on 0.048 um) no position of a
+  mirrored lane can meet on both layers (r21).
+- The stack's FF inside-latency window is 30 ps wide and the stack's tree
+  spreads 29.3 ps at FF in r21's flat timing, so a shift of its latency alone
+  leaves no margin.
+- The IR estimate of r20 (1.66% and 2.13%) did not hold on the top of r21
+  (3.98% and 5.33%, at the stack); why the two differ is not known.

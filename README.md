@@ -9,53 +9,59 @@ in two levels: four lane partitions (`fla_lane`), one stack partition
 (`fla_stack`) and the top (`fla_top`) with tenant quota, arbitration and the
 register ring, 17 SRAMs in all.
 
-![Top after its ECO, on the partitions' final views (r16)](runs/img/fla_top_final.png)
+![Top after its ECO, on the partitions' final views (r21)](runs/img/fla_top_final.png)
 
-The top of run r16: lanes 0 to 3 along the south, the stack to the north-east,
+The top of run r21: lanes 0 to 3 along the south, the stack to the north-east,
 the monitor keep-out (red) above lane 1 and the quota SRAM to the west.
 
 ## Status
 
 The design is not signed off: the lane and the stack are (r20), the top is
 not. The partitions' figures below come from their runs of r20, each signed
-off on the commit named in its column, and the top's from its run of r16,
-whose sign-off was recorded on fe6d5a4 on the partitions of r15. The SRAMs
+off on the commit named in its column, and the top's from its run of r21 on
+the r20 partitions, whose sign-off ran on 05cfeba and ended SIGNOFF FAIL
+(slack and electrical fail; routing, ir, drc and lvs open). The SRAMs
 have typical-only Liberty views, so every timing and power figure that passes
 through them is an estimate. The top's own sign-off times the partitions by
 their abstracts, and the flat rows time the whole block.
 
-| target | limit | lane (r20, 6fa4971) | stack (r20, a7b8286) | top (r16, fe6d5a4) |
+| target | limit | lane (r20, 6fa4971) | stack (r20, a7b8286) | top (r21, 05cfeba) |
 |---|---|---|---|---|
 | allocations and frees a kilocycle, four lanes | at least 4,000 each | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
 | first allocate response on a head-cache hit | at most 10 cycles | 10 | 10 | 10 |
 | bench runs | all pass | 11 of 11 | 11 of 11 | 11 of 11 |
 | mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 30, 18 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 99.6%, 99.5% | 99.7%, 99.3% |
-| setup slack at SS | at least 0 | +22.5 ps | +17.7 ps | +1.4 ps |
-| hold slack at FF | at least 0 | +5.5 ps | +6.2 ps | +1.5 ps |
+| setup slack at SS | at least 0 | +22.5 ps | +17.7 ps | **-24.6 ps** (r16: +1.4 ps) |
+| hold slack at FF | at least 0 | +5.5 ps | +6.2 ps | **-75.4 ps** (r16: +1.5 ps) |
 | clock slew at TT | at most 60 ps | 25.0 ps | 37.0 ps | 29.4 ps |
-| signal slew | at most 320 ps | 314.8 ps | 314.3 ps | 309.8 ps |
-| routing, DRC, LVS | clean | clean | clean at sign-off (the router's report keeps 389 markers, see below) | **2,048 markers, 369 DRC markers, 61 shorts** |
-| static IR drop, worst rail | 0.5%, top 2.5% | 0.35% | 0.28% | **5.67%** (VSS), 4.93% (VDD); 2.13% estimated with the feed straps (r20) |
-| power at TT, workload run | | 20.2 mW | 82.3 mW | 175.4 mW |
-| hold buffers | under 10% of cell area | 7.18% | 1.91% | 6.31% |
-| SLVT share | at most 35% of cells | 9.6% | 7.2% | 4.5% |
+| signal slew | at most 320 ps | 314.8 ps | 314.3 ps | **205 pins over**, worst 815.4 ps (r16: 309.8 ps) |
+| routing, DRC, LVS | clean | clean | clean at sign-off (the router's report keeps 389 markers, see below) | **3,238 markers and 932 shorts, 541 DRC markers, 74 LVS shorts** |
+| static IR drop, worst rail | 0.5%, top 2.5% | 0.35% | 0.28% | **5.33%** (VSS), **3.98%** (VDD) |
+| power at TT, workload run | | 20.2 mW | 82.3 mW | 176.2 mW |
+| hold buffers | under 10% of cell area | 7.18% | 1.91% | 7.57% |
+| SLVT share | at most 35% of cells | 9.6% | 7.2% | 4.4% |
 | starting utilization | lane 54%, stack 52% | 54.6% | 52.4% | |
 | channels between partitions | at most 12 um | | | 11.62 um |
-| die area | 3,780, 24,200, 70,400 um2 | 3,760.5 um2 | 24,033.4 um2 | 70,035.3 um2 |
-| flat clock insertion, late | at most 595 ps | | | **612.8 ps** at SS |
-| flat skew | at most 100 ps | | | **155.6 ps** at SS, **123.9 ps** at FF |
-| flat hold across boundaries, both modes | at least 0 | | | **-6.5 ps** at FF |
-| flat clock latency budget | the specification's windows | | | **missed**: lane 3 pin 314.3 ps, own registers from 428.0 ps |
-| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **PASS**, 29 checks | **OPEN**, 25 checks |
+| die area | 3,780, 24,200, 70,400 um2 | 3,760.5 um2 | 24,033.4 um2 | 69,956 um2 |
+| flat clock insertion, late | at most 595 ps | | | **652.8 ps** at SS |
+| flat skew | at most 100 ps | | | **145.6 ps** at SS, **129.4 ps** at FF |
+| flat setup and hold, both modes | at least 0 | | | **setup -75.5 ps** at SS; **hold -75.4 ps** at FF (the top's own scan hops); into the partitions met, from them into the top's registers **-56.8 ps** at FF |
+| flat clock latency budget | the specification's windows | | | **missed**: lane 3 pin 334.0 ps, own registers to 621.8 ps, lanes' inside from 121.6 ps at FF, stack's inside to 190.1 ps at FF |
+| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **PASS**, 29 checks | **FAIL**, 23 of 29 checks pass |
 
 Misses are in bold. The flat rows come from `scripts/flat_timing.sh` on
-r16's final databases, which hold the partitions of r15; no top has been
-built to its end on the partitions of r20. The die areas and figures are the
-recorded sign-off figures in `runs/signoff.csv`. The partitions' hold-buffer,
-SLVT, utilization and scan-flush rows are the project's checks on their r20 databases (all pass, the lane's with r15's figures). The history
-behind these figures is in `runs/history.rst`, the run table in
-`runs/index.rst`, and r20's record in `runs/r20-stack-routed-array-ir-estimate.rst`.
+r21's final databases (the r20 partitions and r21's top); the top's own
+hold misses enter them. The top of r21 is worse than r16's: its ECO now
+reroutes the whole top, which ended with more markers than the route it
+started from and with setup, hold and slew misses that r16 did not have.
+The die areas and figures are the recorded sign-off figures in
+`runs/signoff.csv`. The hold-buffer, SLVT, utilization, channel and
+scan-flush rows are the project's checks on the same databases (all pass;
+the lane's with r15's figures). The history behind these figures is in
+`runs/history.rst`, the run table in `runs/index.rst`, and the last records
+in `runs/r20-stack-routed-array-ir-estimate.rst` and
+`runs/r21-top-on-r20-partitions-flat-timing.rst`.
 
 ## Closed and open
 
@@ -74,8 +80,8 @@ Closed:
   slew 314.3 ps (324.2 ps), SIGNOFF PASS with 29 checks on a7b8286.
 - `axi_rvalid` reaches no clock gate since r18 (the refill gate opens on
   `axi_rready`), which removes the flat setup path of r16 by design; flat
-  timing has not read it yet.
-- At the top: setup, hold, slew, structure, crossings and constrained (r16).
+  timing of r21 reads +8.5 ps there.
+- At the top: structure, crossings, constrained, clocks, equivalence, gate-level simulation and the other checks that pass in r21; setup, hold and slew passed in r16 and fail in r21.
 - The project's checks, each seen failing on its case in `tests/cases/`.
 - The partitions' views carry their input checks with the SDC's derates,
   which `write_timing_model` leaves out (r17).
@@ -83,24 +89,29 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- Flat timing on r16: setup -48.1 ps at SS inside the stack and -2.6 ps on
-  `axi_rvalid`, hold -6.5 ps at FF into lanes 2 and 3, insertion 612.8 ps,
-  skew 155.6 ps at SS and 123.9 ps at FF, and the latency windows. No top on
-  the r20 partitions has reached its final database yet. The stack's inside
-  latency at its tree stage (273.2 to 312.4 ps at SS, 173.1 to 202.0 ps at FF)
-  already misses its window (255 to 305, 153 to 183 ps): its clk pin lies
-  about 108 um of wire from its tree's root.
-- Top IR drop: 4.93% on VDD and 5.67% on VSS against 2.5% (r16). With the
-  feed straps of 18f3c4e on r16's cells, a scratch run read 1.66% and 2.13%
-  (r20, an estimate); no top with that grid has been signed off.
-- Top routing, DRC and LVS (r16: 2,048 router markers, 369 DRC markers, 61
-  shorts), all above lane 2's north-west corner. The top of r20 left 1,158
-  markers after its route, 989 of them at that corner, where lane 2's 256
-  fill inputs enter on the west 18 um of its north edge from drivers in the
-  gap beside it and 897 nets cross the cut x = 160 um. The ECO now reroutes
-  the whole top on its guides (r20); fewer crossings at that corner need a
-  change to the lanes' pins or the top's data flow, not yet made.
-- Top levels: open until a top is signed off on the r20 partitions.
+- Top routing, DRC and LVS (r21: 3,238 router markers and 932 shorts, 541
+  DRC markers, 74 LVS shorts), nearly all above lane 2's north-west corner,
+  where lane 2's fill pins meet about 1,040 nets crossing the channel at
+  x = 160 um. Tried in r21 and not kept: the lanes' data registers as placed
+  blocks (global route overflow rose to 904 cells), the corner cleared of
+  rows (the crossings did not fall and the tree stage failed its hold
+  repair), lane 2 mirrored (impossible on the M3 and M5 track grids). Next: a
+  change of the lanes' pins or of the top's data flow, with a review row.
+- Top slack and slew (r21: setup -24.6 ps, hold -75.4 ps at FF, 205 pins
+  over 320 ps): the ECO's whole reroute (since 6fa4971) ends worse than its
+  repair's estimate; r16's ECO met all three.
+- Top IR drop (r21: 3.98% on VDD, 5.33% on VSS against 2.5%, at the stack's
+  pins' centre). Two of the four feed straps asked for were drawn. The
+  estimate of r20 (1.66% and 2.13%) did not hold.
+- Flat timing (r21): setup -75.5 ps at SS from the order registers, which
+  synthesis merged into one set for the four lanes, into lane 0; hold misses
+  of the top's own scan hops and from the partitions into the top's
+  registers; insertion 652.8 ps, skew 145.6 ps at SS and 129.4 ps at FF;
+  lane 3's pin, the own registers, the lanes' inside latency at FF (1.4 ps
+  under) and the stack's at FF (7.1 ps over, with a tree spread of 29.3 ps in
+  a 30 ps window). `axi_rvalid` meets (+8.5 ps).
+- Top levels: open until a top is signed off.
+- Release 1.0 has not been run.
 
 Known weaknesses, and the mutants that survive with their reasons, are listed
 in `runs/history.rst`, section Known weaknesses.
