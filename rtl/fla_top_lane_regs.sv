@@ -170,7 +170,11 @@ module fla_top_lane_regs #(
   end
 
   // ORDER REGISTER
-  always_ff @(posedge clk) begin
+  // Each lane keeps its own copy beside its pins. The four copies hold equal
+  // values, and synthesis merged them into one set that drove all four lanes
+  // from above lane 3, the worst flat setup path of run r21 (-75.5 ps into
+  // lane 0). The keep attribute holds the copies apart.
+  (* keep *) always_ff @(posedge clk) begin
     order <= stack_order;
   end
 
