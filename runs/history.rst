@@ -371,10 +371,11 @@ Known weaknesses
   estimate (setup -25.8 ps, hold -75.4 ps at FF, 205 slew misses), so the
   ECO leaves the top worse than the route it starts from while the lane 2
   corner stays congested.
-- Synthesis merges the four lanes' order registers, which hold equal values,
+- Synthesis merged the four lanes' order registers, which hold equal values,
   into one set kept in ``u_lane_regs3`` (80 flops, found in r21). Lane 0's
-  order bus then crosses the channel from above lane 3, and it is the worst
-  flat setup path of r21 (-75.5 ps at SS).
+  order bus then crossed the channel from above lane 3, the worst flat setup
+  path of r21 (-75.5 ps at SS). A keep attribute holds the copies apart since
+  839af1d; no top has been built with it.
 - No lane can be placed mirrored at the top: its pins lie on M3 and M5 tracks
   whose offsets (0.009 on 0.036 um, 0.012 on 0.048 um) no position of a
   mirrored lane can meet on both layers (r21).

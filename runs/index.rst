@@ -461,7 +461,7 @@ record beside this file.
      - 2,798.1
    * - r21
      - ``fla_top``
-     - r20's top through its ECO (whole reroute, 3,263 markers), GDS, whole sign-off (FAIL: slack, electrical; open: routing, ir, drc, lvs) and flat timing on the r20 partitions; three tries at the lane 2 corner judged before routing, none kept
+     - r20's top through its ECO (whole reroute, 3,263 markers), GDS, whole sign-off (FAIL: slack, electrical; open: routing, ir, drc, lvs) and flat timing on the r20 partitions; four tries at the lane 2 corner judged before routing, none kept
      - -24.6
      - 
      - -75.4

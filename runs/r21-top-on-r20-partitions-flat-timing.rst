@@ -1,4 +1,4 @@
-r21 The top on the r20 partitions to its end, its sign-off and flat timing; three tries at the lane 2 corner
+r21 The top on the r20 partitions to its end, its sign-off and flat timing; four tries at the lane 2 corner
 ==============================================================================================================
 
 Runs on one machine (15 cores, 47 GB), the Makefile's thread counts, on
@@ -160,11 +160,11 @@ What this says by class:
 - The worst flat setup path, and the top's own worst inside path, run from
   ``u_lane_regs3.order[65]`` into lane 0: synthesis merged the four lanes'
   equal order registers into one set, kept in ``u_lane_regs3``, so lane 0's
-  order bus crosses the whole channel from above lane 3. This was found here;
-  nothing was changed for it.
+  order bus crosses the whole channel from above lane 3 (fixed in the RTL
+  after this run, see below).
 
-The lane 2 corner (class 5): three tries
-----------------------------------------
+The lane 2 corner (class 5): four tries
+---------------------------------------
 
 Each try ran in a scratch checkout on commit 05cfeba with r20's partitions,
 and each was judged before routing. None was committed. As reference, r20's
@@ -202,10 +202,34 @@ overflow 38 after 10 rounds, 16 after 20.
    at x needs x = 0.018 - W (mod 0.036) and x = 0.024 - W (mod 0.048) for its
    width W; both hold only if 0.018 = 0.024 (mod 0.012), which is false.
 
-What is left for class 5 is a change of the data flow or of the lanes' pins:
-the lanes' fill and return pins swapped in the lane's own floorplan (which is
-what mirroring would have done), the order registers kept apart per lane, or
-the return multiplexer as a chain, each with a review row.
+4. **The lanes' north pins swapped.** The lane's own floorplan put the free
+   batch buffer at its west edge and the head cache at its east edge, and its
+   pins followed: returns on the west 20 um of the north edge, fills, order,
+   pop, quota, clock, reset and scan on the east 20 um, frees first on the
+   south edge (what mirroring would have done, with the pins on the lane's own
+   tracks). The lane was taken to its floorplan and grid, and its abstract
+   for the top was the r20 abstract with these pin shapes, so the lane's
+   timing views stayed r20's. The top, with its host ports reordered to match:
+   placement setup +22.3 ps; the cut x = 160 um had 1,029 nets (r20: 1,041),
+   240 of them lane 2's (r20: 401); the tree stage passed (setup +6.7 ps, hold
+   +5.8 ps, 2,131 hold buffers; three leaf buffers moved, own registers to
+   576.5 ps at SS). Global route after 10 rounds: 148 overflowing cells, sum
+   187 (r20: 38 and 38), now at x 180 to 230 um, over lane 2's fill pins in
+   their new place and the gap east of it. The lane itself, routed in a
+   scratch build with the swapped floorplan, read 15 markers after eight
+   passes of its route (r20's lane: 0).
+
+Every try moved the congestion with lane 2's fill pins: 256 fill and 80 order
+pins in about 16 um of the north edge, on M3 and M5, under the buses that run
+along the channel to lanes 0 and 1. What is left for class 5 is to spread
+those pins (for example half of the fill bus on each side of the monitor
+gap) or to take the lanes 0 and 1 traffic off the channel over lane 2, each
+with a review row.
+
+After this record, commit 839af1d keeps each lane's order register apart in
+synthesis (a keep attribute); the early top run of CI on a fresh clone
+counted 80 order flops in each of the four lane register sets. No top has
+been built with it.
 
 Not done
 --------

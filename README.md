@@ -85,7 +85,7 @@ Closed:
 - The project's checks, each seen failing on its case in `tests/cases/`.
 - The partitions' views carry their input checks with the SDC's derates,
   which `write_timing_model` leaves out (r17).
-- CI, 17 of 17 steps in a fresh clone of 3f0e850 with an empty HOME.
+- CI, 17 of 17 steps in a fresh clone of 839af1d with an empty HOME.
 
 Open, each listed in `signoff/pending`:
 
@@ -95,8 +95,10 @@ Open, each listed in `signoff/pending`:
   x = 160 um. Tried in r21 and not kept: the lanes' data registers as placed
   blocks (global route overflow rose to 904 cells), the corner cleared of
   rows (the crossings did not fall and the tree stage failed its hold
-  repair), lane 2 mirrored (impossible on the M3 and M5 track grids). Next: a
-  change of the lanes' pins or of the top's data flow, with a review row.
+  repair), lane 2 mirrored (impossible on the M3 and M5 track grids), the
+  lanes' north pins swapped (the overflow moved with lane 2's fill pins and
+  rose). Next: lane 2's fill pins spread wider, or the lanes 0 and 1 traffic
+  taken off the channel over lane 2, with a review row.
 - Top slack and slew (r21: setup -24.6 ps, hold -75.4 ps at FF, 205 pins
   over 320 ps): the ECO's whole reroute (since 6fa4971) ends worse than its
   repair's estimate; r16's ECO met all three.
@@ -104,7 +106,8 @@ Open, each listed in `signoff/pending`:
   pins' centre). Two of the four feed straps asked for were drawn. The
   estimate of r20 (1.66% and 2.13%) did not hold.
 - Flat timing (r21): setup -75.5 ps at SS from the order registers, which
-  synthesis merged into one set for the four lanes, into lane 0; hold misses
+  synthesis merged into one set for the four lanes, into lane 0 (held apart
+  in the RTL since 839af1d, not yet built); hold misses
   of the top's own scan hops and from the partitions into the top's
   registers; insertion 652.8 ps, skew 145.6 ps at SS and 129.4 ps at FF;
   lane 3's pin, the own registers, the lanes' inside latency at FF (1.4 ps
