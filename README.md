@@ -30,11 +30,11 @@ their abstracts, and the flat rows time the whole block.
 | allocations and frees a kilocycle, four lanes | at least 4,000 each | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
 | first allocate response on a head-cache hit | at most 10 cycles | 10 | 10 | 10 |
 | bench runs | all pass | 11 of 11 | 11 of 11 | 11 of 11 |
-| mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 30, 18 |
+| mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 99.6%, 99.5% | 99.7%, 99.3% |
 | setup slack at SS | at least 0 | +22.5 ps | +17.7 ps | **-24.6 ps** (r16: +1.4 ps) |
 | hold slack at FF | at least 0 | +5.5 ps | +6.2 ps | **-75.4 ps** (r16: +1.5 ps) |
-| clock slew at TT | at most 60 ps | 25.0 ps | 37.0 ps | 29.4 ps |
+| clock slew at TT | at most 60 ps | 25.0 ps | 37.0 ps | 29.9 ps |
 | signal slew | at most 320 ps | 314.8 ps | 314.3 ps | **205 pins over**, worst 815.4 ps (r16: 309.8 ps) |
 | routing, DRC, LVS | clean | clean | clean at sign-off (the router's report keeps 389 markers, see below) | **3,238 markers and 932 shorts, 541 DRC markers, 74 LVS shorts** |
 | static IR drop, worst rail | 0.5%, top 2.5% | 0.35% | 0.28% | **5.33%** (VSS), **3.98%** (VDD) |
@@ -70,7 +70,8 @@ Closed:
 - The specification, interface, review table and integration notes in `doc/`.
 - RTL of every unit at full size with `POOLS` = 16, frozen at eb6d5b0 (r09).
   The stack's link table (read rows of 16 entries) and its refill clock gate
-  changed after it, with their reasons in r18.
+  changed after it, with their reasons in r18, and the top's per-lane order
+  registers are kept apart in synthesis since 839af1d (r21).
 - The self-checking testbench, its runs passing at every level, with the
   throughput and latency goals met, and the stack's own port bench.
 - The lane from RTL to GDS, SIGNOFF PASS (r15, again in r20 with the same
@@ -81,7 +82,9 @@ Closed:
 - `axi_rvalid` reaches no clock gate since r18 (the refill gate opens on
   `axi_rready`), which removes the flat setup path of r16 by design; flat
   timing of r21 reads +8.5 ps there.
-- At the top: structure, crossings, constrained, clocks, equivalence, gate-level simulation and the other checks that pass in r21; setup, hold and slew passed in r16 and fail in r21.
+- At the top: structure, crossings, constrained, clocks, equivalence,
+  gate-level simulation and the other checks that pass in r21; setup, hold
+  and slew passed in r16 and fail in r21.
 - The project's checks, each seen failing on its case in `tests/cases/`.
 - The partitions' views carry their input checks with the SDC's derates,
   which `write_timing_model` leaves out (r17).
