@@ -20,13 +20,27 @@ check-proofs:
 
 # SIGN-OFF
 # Every level to GDS with the partitions' views, then the whole sign-off run of each level and every project check.
-# A miss ends no other run or check; the target fails at the end. The checks are called as plain make, not $(MAKE),
-# so that make -n prints this recipe instead of running it.
-.PHONY: signoff
-signoff: gds-fla_lane views-fla_lane gds-fla_stack views-fla_stack gds-fla_top
+# A level's run starts once its own GDS is written, so with make -j3 the partitions are signed off while the top is
+# built. A miss ends no other run or check: each run leaves its exit status, and the target fails at the end. The
+# checks are called as plain make, not $(MAKE), so that make -n prints this recipe instead of running it.
+SIGNOFF_RUNS = $(foreach level,$(LEVELS),signoff-$(level))
+
+.PHONY: signoff $(SIGNOFF_RUNS)
+signoff-fla_lane: gds-fla_lane views-fla_lane
+signoff-fla_stack: gds-fla_stack views-fla_stack
+signoff-fla_top: gds-fla_top
+
+# The top's run comes last, alone, and its DRC takes most of it.
+signoff-fla_top: private NUM_CORES = 8
+$(SIGNOFF_RUNS): signoff-%:
+	@mkdir -p build/signoff
+	status=0; signoff run signoff/$*.toml -j $(NUM_CORES) --out build/signoff/$* || status=$$?; \
+	  echo $$status > build/signoff/$*.status
+
+signoff: $(SIGNOFF_RUNS)
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) --out build/signoff/$$level || status=1; \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
 	done; \
 	make --no-print-directory -k NUM_CORES=$(NUM_CORES) checks || status=1; \
 	exit $$status

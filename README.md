@@ -142,7 +142,7 @@ its files are copied here.
 | `make handoff` | every level's GDS (the top's with both partitions merged), LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/handoff`, after `check-abstracts`, with `MANIFEST` (commit, tree state, sign-off state, size and sha256 of each file); `handoff-fla_lane` (also `fla_stack`, `fla_top`) builds one level's folder |
 | `make flat-timing` | flat timing over all three levels at SS and FF in both modes into `build/flat_timing`, with `flat_timing.rst` for the run records (`FLAT_SOURCE=` names the run that built the databases) |
 | `make checks`, `make check-cases` | the project's own checks, and each check against its bad input |
-| `make signoff` | every level to GDS, each level's whole sign-off run, and every project check |
+| `make -j3 signoff` | every level to GDS, each level's whole sign-off run (a partition's as soon as its GDS is written, while the top is built), and every project check |
 | `signoff run signoff/fla_top.toml` | the whole sign-off of a level (also `fla_lane`, `fla_stack`) |
 
 `build/` holds every result and is made anew by `make`. Each stage is redone
