@@ -3,7 +3,8 @@ Dolerite-FLA design review
 
 The table lists the findings of the plan's two reviews, each with the failing
 case worked through the plan. Rows R1 to R14 come from the first review and S1
-to S6 from the second. Row B1 was found by the ``dram`` bench run.
+to S6 from the second. Row B1 was found by the ``dram`` bench run. Row C1
+comes from the review of a later change to the top's return path.
 *Dolerite-FLA specification* holds each fix.
 
 The last column names the testbench run (``+test=NAME``) or flow run that
@@ -193,6 +194,25 @@ flow runs are made at every level.
        cycle with no chunk pop. The empty fill ends the lane's pending pop and
        writes nothing.
      - ``dram`` (drain with slow refills, extents waiting at pick)
+   * - C1
+     - Lanes 0 to 2 return their chunks across the lane row to one four-way
+       multiplexer in front of the ``lane_ret_*`` register, by the stack's
+       return pins over lane 3 (x 268 to 327 um). Each lane's 262-bit entry,
+       or a merge that synthesis chose, crosses the channel between the lanes
+       and the stack, where about 1,040 nets cross each cut over lanes 2 and 3
+       and the top's route left 1,158 markers (r20).
+     - serious
+     - The multiplexer is a chain of two-way stages, one by each of lanes 1
+       to 3, with the stages' outputs kept as nets. In every case worked
+       through it (lane 0 chosen with the others pending, lane 3 chosen,
+       lane 2 chosen with the pointer at 3, two lanes' runs interleaving, a
+       change of choice while the register holds, reset and scan shift) the
+       register takes exactly the chosen lane's entry. A synthesis of the
+       arbiter alone with the kept nets still mapped the register from all
+       four entries, so the floorplan stage checks the flow's netlist.
+     - Equivalence of the arbiter against the four-way version, ``merge``,
+       ``workload`` and ``random``, the floorplan stage's chain check, and
+       the nets across the channel with global route overflow (r22)
 
 Work that changes the architecture later gets the same review, and its rows
 are added here.

@@ -692,7 +692,14 @@ the quota SRAM, the credit counters and the arbiter's control.
 
 The per-lane fill, order and return registers and the return multiplexer sit
 along the 11.6 um channel, next to each lane's north pins and the stack's south
-pins. Lane 0's set sits in the top's region just north of lane 0. A lane's set
+pins. Lane 0's set sits in the top's region just north of lane 0. The return
+multiplexer is a chain of three two-way stages, one by each of lanes 1 to 3.
+Each stage takes its own lane's entry when round robin chooses that lane and
+otherwise passes on the chunk that comes from the west, and the last stage
+feeds the ``lane_ret_*`` register by the stack's return pins, over lane 3.
+Every north-south cut over the lane row therefore carries one return bus. The
+stages' outputs are kept as nets in synthesis, so that the chain is not folded
+back into one multiplexer, and the top's floorplan stage fails if it was. A lane's set
 needs about 400 um\ :sup:`2` with buffers, which at 50% is about the
 770 um\ :sup:`2` of channel above a lane. The wide east-west buses (fill 263, return
 266 and order 80 bits) outnumber the horizontal tracks of the channel on M4 and

@@ -122,12 +122,28 @@ module fla_top_stack_arbiter (
     .gated_clk (ret_clk)
   );
 
+  // RETURN CHAIN
+  // One two-way stage a lane from west to east, so that each stage can sit by
+  // its lane and every cut over the lane row carries one return bus. The
+  // stages' outputs are kept, or synthesis folds them into one multiplexer.
+  logic [261:0] ret_entry [4];
+  (* keep *) logic [261:0] ret_chain1;
+  (* keep *) logic [261:0] ret_chain2;
+  logic [261:0] ret_chain3;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      ret_entry[i] = {ret_pool[i], ret_first[i], ret_last[i], ret_data[i]};
+    end
+  end
+
+  assign ret_chain1 = (ret_lane == 2'd1) ? ret_entry[1] : ret_entry[0];
+  assign ret_chain2 = (ret_lane == 2'd2) ? ret_entry[2] : ret_chain1;
+  assign ret_chain3 = (ret_lane == 2'd3) ? ret_entry[3] : ret_chain2;
+
   always_ff @(posedge ret_clk) begin
     lane_ret_lane <= ret_lane;
-    lane_ret_pool <= ret_pool[ret_lane];
-    lane_ret_first <= ret_first[ret_lane];
-    lane_ret_last <= ret_last[ret_lane];
-    lane_ret_data <= ret_data[ret_lane];
+    {lane_ret_pool, lane_ret_first, lane_ret_last, lane_ret_data} <= ret_chain3;
   end
 
 endmodule

@@ -82,6 +82,23 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 prepare_design
 
+# RETURN CHAIN
+# The return multiplexer's stages must stay apart in the netlist (see the
+# arbiter), and a kept net alone need not keep them: each stage's 262 output
+# bits must drive a cell.
+foreach stage {1 2} {
+  set driving 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match "u_stack_arbiter.ret_chain$stage*" [$net getName]] && [$net getITermCount] > 1} {
+      incr driving
+    }
+  }
+  if {$driving != 262} {
+    fail "return chain stage $stage: $driving of 262 output bits drive a cell"
+  }
+}
+puts "Return chain: both stages' 262 output bits drive a cell"
+
 # PARTITIONS
 set lanes [get_cells -filter "ref_name == fla_lane"]
 if {[llength $lanes] != 4} {
