@@ -487,7 +487,11 @@ if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc_text ->
 }
 set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $partition_hold_allowance}] $partition_clock_pins
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# On the partitions of r22 the scan hops between the own registers' leaves
+# took 2,323 hold buffers and reached the stock cap of 10% of the cells with
+# -14.6 ps left (RSZ-0060). The share of hold cells in the area is judged
+# after routing by its own check.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
 set_dont_use [get_lib_cells {HB*}]
 unset_clock_uncertainty -hold $partition_clock_pins
 
