@@ -1,0 +1,144 @@
+r22 Every level rebuilt on a new machine, and the top's return multiplexer as a chain
+===================================================================================
+
+The machine was replaced between sessions and its build cache was empty, so
+every level was built again from the committed files: ``make -j2
+gds-fla_lane views-fla_lane gds-fla_stack views-fla_stack`` on 76dd9a8 (the
+partitions' files are unchanged since r20), then the top. The machine has 15
+cores and 47 GB, and the Makefile's thread counts were used (four a run, eight
+for the stack's route and ECO and the top's route and ECO).
+
+Partitions
+----------
+
+Both partitions were signed off again on this machine, each with ``signoff
+run signoff/NAME.toml -j 4`` (without ``--record``, so ``runs/signoff.csv``
+keeps r20's rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane, r20
+     - lane, r22
+     - stack, r20
+     - stack, r22
+   * - verdict
+     - PASS
+     - PASS, 29 checks
+     - PASS
+     - PASS, 29 checks
+   * - setup at SS
+     - +22.5 ps
+     - +16.9 ps
+     - +17.7 ps
+     - +15.9 ps
+   * - hold at FF
+     - +5.5 ps
+     - +5.9 ps
+     - +6.2 ps
+     - +6.4 ps
+   * - cell area
+     - 
+     - 1,713.5 um2
+     - 
+     - 7,668.5 um2
+   * - power at TT
+     - 20.2 mW
+     - 20.2 mW
+     - 82.3 mW
+     - 82.3 mW
+   * - build time
+     - 
+     - route 32 min (four threads), whole build 66 min
+     - 
+     - route 36 min (eight threads), whole build 2 h 3 min
+
+The routes differ from r20's in their marker counts, as class 10 of the
+closure plan expects on a new machine, and both ECOs still converged. The
+stack's ECO stopped three times on a pin without an access point (DRT-1231)
+and freed 712, 805 and 523 nets around those pins, as ``flow/eco_route.tcl``
+provides, and ended its round at setup +15.9 ps and hold +6.4 ps with 940
+router markers in its own report (r20: 389). Sign-off's routing check, which
+runs the checker afresh, passed, as it did in r20.
+
+The return chain
+----------------
+
+About 1,040 nets cross each north-south cut over lanes 2 and 3 in the channel
+under the stack (r20, r21). The four lanes' 262-bit return entries met in one
+four-way multiplexer in front of the ``lane_ret_*`` register, by the stack's
+return pins over lane 3. Commit 5db73bb makes that multiplexer a chain of
+two-way stages, one by each of lanes 1 to 3, with the stages' outputs kept as
+nets (review row C1). The arbiter is equivalent to the four-way version
+(yosys ``equiv_induct``, 302 of 302 cells), and the bench (15 of 15),
+coverage and mutants (survivors 101 and 105, as before) pass on it. In the
+flow's own synthesis each bit's cone reads only its lane's entry and the
+stage before it. A synthesis of the arbiter alone with the keep attribute
+folded the stages, so the floorplan stage now fails unless both stages' 262
+outputs drive a cell. On the baseline's netlist it fails with ``return chain
+stage 1: 0 of 262 output bits drive a cell``.
+
+We built the top twice to global route on the same partitions: the chain
+(5db73bb) and a baseline without it (619acb8, which has the per-lane order
+registers of 839af1d).
+
+.. list-table:: Nets crossing a north-south cut, at placement (every net whose pins lie on both sides)
+   :header-rows: 1
+
+   * - cut
+     - baseline
+     - chain
+   * - x = 160 um (lane 2's west edge)
+     - 771
+     - 775
+   * - x = 200 um
+     - 704
+     - 710
+   * - x = 232 um (lanes 2 and 3)
+     - 942
+     - 691
+   * - x = 250 um
+     - 731
+     - 469
+   * - x = 270 um
+     - 565
+     - 316
+
+The chain takes about 250 nets off the channel east of lane 2, where the
+lanes 0 to 2 entries used to run to the four-way multiplexer. At lane 2's
+west edge it changes nothing, because synthesis had already merged lanes 0
+and 1 before that cut. Of the 775 nets there, about 300 are the shared fill
+bus, 81 the order bus and one return bus, and those cross once however the
+registers are placed.
+
+Both tops first stopped in the tree stage: the hold repair on the scan hops
+between the own registers' leaves reached the stock cap of 10% of the cells
+(RSZ-0060), the chain's at 2,323 buffers with -14.6 ps left. Commit dcd02f0
+raises the cap to 15% (r20 needed 1,942). The project's own check still
+holds the hold cells under 10% of the area after routing.
+
+.. list-table:: Top, tree and global route (flow's reading)
+   :header-rows: 1
+
+   * - figure
+     - baseline
+     - chain
+   * - tree: setup, hold at FF, hold buffers
+     - +0.2 ps, +7.4 ps, 2,699
+     - +10.9 ps, +5.7 ps, 2,584
+   * - global route overflow (r20: 16 after 20 rounds)
+     - 0 after 9 extra rounds
+     - 0 after 11 extra rounds
+   * - global route usage and wire
+     - 831,135 (13.21%), 524,979 um
+     - 750,020 (11.92%), 476,424 um
+   * - global route setup, hold at FF
+     - +2.2 ps, -8.4 ps
+     - -18.6 ps (14 endpoints, all into ``lane_ret_data``), -5.7 ps
+
+The baseline also ends without overflow on this machine, so overflow alone
+does not separate the two. The chain uses 10% fewer global route resources
+and 9% less wire. Its setup misses at global route are the chain's own path,
+from the lanes' return entries through three stages to the register by the
+stack's pins, which the ECO repairs on extracted parasitics.
