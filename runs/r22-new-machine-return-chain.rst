@@ -142,3 +142,39 @@ does not separate the two. The chain uses 10% fewer global route resources
 and 9% less wire. Its setup misses at global route are the chain's own path,
 from the lanes' return entries through three stages to the register by the
 stack's pins, which the ECO repairs on extracted parasitics.
+
+Detailed route and ECO
+----------------------
+
+The chain top went on with ``make gds-fla_top route-picture-fla_top`` (eight
+threads for the route and the ECO). The baseline was routed too, at four
+threads (``make route-fla_top NUM_CORES=4``) beside it, for comparison only,
+so its counts carry the difference of thread count as well.
+
+.. list-table:: Router markers after each pass
+   :header-rows: 1
+
+   * - run
+     - markers
+     - time
+   * - r20's top, route (old machine)
+     - 15,082, 4,932, 3,731, 1,671, 1,480, 1,296, 1,226, 1,158
+     - 51 min
+   * - baseline, route (four threads)
+     - 11,908, 3,504, 3,104, 1,028, 660, 522, 498, 456
+     - 71 min
+   * - chain, route
+     - 10,269, 2,951, 2,220, 541, 216, 135, 119, 91
+     - 35 min
+   * - chain, ECO's whole reroute
+     - 11,510, 3,659, 3,020, 769, 393, 328, 293, 293
+     - 47 min with its repair and guides (r21: 2 h 31 min)
+
+The route's 91 markers and 266 of the ECO's 293 lie at x 51 to 57 um and y 67
+to 74 um, over lane 0's return pins in the top's own region; 18 remain at
+lane 2's corner (r21: 2,885). The ECO's repair, judged on its estimates,
+met every figure (setup +3.5 ps, hold +6.0 ps at FF, 2 slew misses) after 140
+repair buffers, 81 hold buffers and the clock balance pads. After the whole
+reroute it reads setup -65.3 ps at SS, hold -26.3 ps at FF and 97 slew and
+capacitance misses on extracted parasitics: as in r21, the wires that the
+repair was judged on are taken off and laid again differently.
