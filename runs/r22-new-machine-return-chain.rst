@@ -178,3 +178,112 @@ repair buffers, 81 hold buffers and the clock balance pads. After the whole
 reroute it reads setup -65.3 ps at SS, hold -26.3 ps at FF and 97 slew and
 capacitance misses on extracted parasitics: as in r21, the wires that the
 repair was judged on are taken off and laid again differently.
+
+Sign-off of the chain top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fla_top.toml --record -j 8`` on the final database of
+the build above (the top's files of dcd02f0) ends SIGNOFF FAIL: 22 checks
+passed; failed: clocks; open: routing, ir, drc, lvs, slack, electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r21
+     - r22
+   * - routing
+     - 3,238 markers, 932 shorts
+     - 291 markers, 88 shorts, nearly all at x 51 to 57 um and y 67 to 74 um over lane 0's return pins, the rest at lane 2's fill pins (x 167 um)
+   * - DRC
+     - 541 markers in 13 rules
+     - 65 markers in 8 rules (M4 spacing 36, M4 bends 10, M5 spacing 6, M7 bends 6, V4 and V5 spacing 6, V3 width 1), at the same two places
+   * - LVS
+     - 74 shorts, one of them VDD to VSS
+     - 25 shorts, one of them VDD to VSS (``_03250_`` and ``_03484_``, over lane 0's return pins)
+   * - setup at SS
+     - -24.6 ps
+     - -65.3 ps on 62 endpoints, ``u_lane_regs1.ret_pending`` through the arbiter's choice and the chain into ``lane_ret_data[48]``
+   * - hold at FF
+     - -75.4 ps on 125 endpoints
+     - -26.3 ps on 139 endpoints, scan hops (``u_lane_regs2.order[0]`` into ``fill_data[252]/SI``)
+   * - clocks
+     - passed
+     - port skew at SS 62.6 ps against 55.6 ps, on ``u_credit.counter[40]`` (1 of 10 port registers); TT clock slew 44.6 ps
+   * - slew at SS
+     - 205 pins over, worst 815.4 ps
+     - 97 pins over, worst 467.2 ps (``u_lane_regs2.fill_data[91]/D``)
+   * - IR drop
+     - 3.98% VDD, 5.33% VSS
+     - 3.98% VDD, 5.33% VSS (the same grid and the same stack current, at the stack's pins' centre)
+   * - power at TT
+     - 176.2 mW
+     - 176.6 mW
+   * - cell area, wire
+     - 2,860.8 um2, 512,925 um
+     - 3,038.8 um2, 434,403 um
+
+The worst setup path is the one the review of C1 named as the chain's risk:
+the choice of lane depends on every lane's ``ret_pending``, reaches the
+first stage by lanes 0 and 1, and comes back east through the other two
+stages in the same cycle. Each stage only has to be right when the chosen
+lane lies at or west of it, so stages 1 and 2 can decide from the pending
+bits of their own and the western lanes and the pointer. That RTL change is
+the next step; it was not made in this run.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing FLAT_SOURCE=r22`` on the three final databases, each with
+its own sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r21
+     - r22
+   * - setup WNS at SS
+     - -75.5 ps
+     - -65.3 ps (the chain path above); across the boundaries all met, worst +12.5 ps
+   * - hold WNS at FF
+     - -75.4 ps
+     - -26.3 ps (the top's scan hops)
+   * - clk insertion at SS
+     - 652.8 ps
+     - 605.4 ps (at most 595)
+   * - clk skew at SS and FF
+     - 145.6 ps, 129.4 ps
+     - 103.1 ps, 87.5 ps (at most 100)
+   * - top's own sinks at SS
+     - 476.1 to 621.8 ps
+     - 473.5 to 576.5 ps (window 460 to 560)
+   * - lane clock pins at SS
+     - up to 334.0 ps
+     - 267.3 to 294.5 ps, all in their window
+   * - lanes inside at FF
+     - from 121.6 ps
+     - from 121.7 ps (window 123 to 153)
+   * - stack inside at FF
+     - 160.8 to 190.1 ps
+     - 161.3 to 189.8 ps (window 153 to 183)
+   * - hold from the partitions into the top's registers at FF
+     - down to -56.8 ps
+     - lane 1 -21.3 ps, lane 2 -3.5 ps, lane 3 -11.9 ps, stack -20.5 ps; lane 0 +7.7 ps
+   * - hold into the partitions
+     - met
+     - met, least +32.2 ps (stack, shift)
+
+The lane clock pins are in their window for the first time and skew at FF
+is met. The late own registers (to 576.5 ps) and the insertion of 605.4 ps
+remain, as do the partitions' inside windows at FF, which no top change
+moves.
+
+A second ECO round
+~~~~~~~~~~~~~~~~~~
+
+A second round with the partitions' ECO script (``flow/eco.tcl``, ECO_FROM
+eco, kept wires) was started on the signed-off database by hand, outside the
+Makefile, to see whether it repairs the top without a whole reroute. Its
+guide session had not ended after half an hour when this record was written,
+so it has no result here.

@@ -50,16 +50,16 @@ fla_top,bench_refill_free_per_kcycle,622
 fla_top,bench_refill_reads_in_window,148
 fla_top,bench_window_end_ns,3773
 fla_top,bench_window_start_ns,1498
-fla_top,cell_area_um2,2860.83
+fla_top,cell_area_um2,3038.76
 fla_top,core_area_um2,68741.1
 fla_top,die_area_um2,69956
 fla_top,excepted_endpoints,364
 fla_top,exceptions,14
-fla_top,hold_slack_ns,-0.075448
+fla_top,hold_slack_ns,-0.026251
 fla_top,max_delays_ns,1.111
 fla_top,period_ns,1.111
-fla_top,power_mw,176.247
-fla_top,setup_slack_ns,-0.024595
-fla_top,synth_cells,13749
-fla_top,timed_endpoints,20080
-fla_top,wire_length_um,512925
+fla_top,power_mw,176.605
+fla_top,setup_slack_ns,-0.065318
+fla_top,synth_cells,14161
+fla_top,timed_endpoints,21040
+fla_top,wire_length_um,434403

@@ -9,59 +9,58 @@ in two levels: four lane partitions (`fla_lane`), one stack partition
 (`fla_stack`) and the top (`fla_top`) with tenant quota, arbitration and the
 register ring, 17 SRAMs in all.
 
-![Top after its ECO, on the partitions' final views (r21)](runs/img/fla_top_final.png)
+![Top after its ECO, on the partitions' final views (r22)](runs/img/fla_top_final.png)
 
-The top of run r21: lanes 0 to 3 along the south, the stack to the north-east,
+The top of run r22: lanes 0 to 3 along the south, the stack to the north-east,
 the monitor keep-out (red) above lane 1 and the quota SRAM to the west.
 
 ## Status
 
-The design is not signed off: the lane and the stack are (r20), the top is
-not. The partitions' figures below come from their runs of r20, each signed
-off on the commit named in its column, and the top's from its run of r21 on
-the r20 partitions, whose sign-off ran on 05cfeba and ended SIGNOFF FAIL
-(slack and electrical fail; routing, ir, drc and lvs open). The SRAMs
-have typical-only Liberty views, so every timing and power figure that passes
-through them is an estimate. The top's own sign-off times the partitions by
-their abstracts, and the flat rows time the whole block.
+The design is not signed off: the lane and the stack are, the top is not.
+Every level was built again on a new machine in r22. The partitions'
+figures below are r20's, recorded in `runs/signoff.csv` with the commit named
+in their column; their sign-off runs of r22 passed again (lane setup +16.9 ps,
+stack +15.9 ps, see the r22 record). The top's figures come from r22 on the
+r22 partitions, with the return multiplexer as a chain (5db73bb, dcd02f0),
+whose sign-off ended SIGNOFF FAIL (clocks fail; routing, ir, drc, lvs, slack
+and electrical open). The SRAMs have typical-only Liberty views, so every
+timing and power figure that passes through them is an estimate. The top's
+own sign-off times the partitions by their abstracts, and the flat rows time
+the whole block.
 
-| target | limit | lane (r20, 6fa4971) | stack (r20, a7b8286) | top (r21, 05cfeba) |
+| target | limit | lane (r20, 6fa4971) | stack (r20, a7b8286) | top (r22, dcd02f0) |
 |---|---|---|---|---|
 | allocations and frees a kilocycle, four lanes | at least 4,000 each | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
 | first allocate response on a head-cache hit | at most 10 cycles | 10 | 10 | 10 |
 | bench runs | all pass | 11 of 11 | 11 of 11 | 11 of 11 |
 | mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 |
 | coverage, lines and branches | at least 90% | 100%, 100% | 99.6%, 99.5% | 99.7%, 99.3% |
-| setup slack at SS | at least 0 | +22.5 ps | +17.7 ps | **-24.6 ps** (r16: +1.4 ps) |
-| hold slack at FF | at least 0 | +5.5 ps | +6.2 ps | **-75.4 ps** (r16: +1.5 ps) |
-| clock slew at TT | at most 60 ps | 25.0 ps | 37.0 ps | 29.9 ps |
-| signal slew | at most 320 ps | 314.8 ps | 314.3 ps | **205 pins over**, worst 815.4 ps (r16: 309.8 ps) |
-| routing, DRC, LVS | clean | clean | clean at sign-off (the router's report keeps 389 markers, see below) | **3,238 markers and 932 shorts, 541 DRC markers, 74 LVS shorts** |
+| setup slack at SS | at least 0 | +22.5 ps | +17.7 ps | **-65.3 ps** (r16: +1.4 ps) |
+| hold slack at FF | at least 0 | +5.5 ps | +6.2 ps | **-26.3 ps** (r16: +1.5 ps) |
+| clock slew at TT | at most 60 ps | 25.0 ps | 37.0 ps | 44.6 ps; **port skew 62.6 ps** at SS on one port register (at most 55.6 ps) |
+| signal slew | at most 320 ps | 314.8 ps | 314.3 ps | **97 pins over**, worst 467.2 ps (r16: 309.8 ps) |
+| routing, DRC, LVS | clean | clean | clean at sign-off (the router's report keeps 389 markers, see below) | **291 markers and 88 shorts, 65 DRC markers, 25 LVS shorts** |
 | static IR drop, worst rail | 0.5%, top 2.5% | 0.35% | 0.28% | **5.33%** (VSS), **3.98%** (VDD) |
-| power at TT, workload run | | 20.2 mW | 82.3 mW | 176.2 mW |
+| power at TT, workload run | | 20.2 mW | 82.3 mW | 176.6 mW |
 | hold buffers | under 10% of cell area | 7.18% | 1.91% | 7.57% |
 | SLVT share | at most 35% of cells | 9.6% | 7.2% | 4.4% |
 | starting utilization | lane 54%, stack 52% | 54.6% | 52.4% | |
 | channels between partitions | at most 12 um | | | 11.62 um |
 | die area | 3,780, 24,200, 70,400 um2 | 3,760.5 um2 | 24,033.4 um2 | 69,956 um2 |
-| flat clock insertion, late | at most 595 ps | | | **652.8 ps** at SS |
-| flat skew | at most 100 ps | | | **145.6 ps** at SS, **129.4 ps** at FF |
-| flat setup and hold, both modes | at least 0 | | | **setup -75.5 ps** at SS; **hold -75.4 ps** at FF (the top's own scan hops); into the partitions met, from them into the top's registers **-56.8 ps** at FF |
-| flat clock latency budget | the specification's windows | | | **missed**: lane 3 pin 334.0 ps, own registers to 621.8 ps, lanes' inside from 121.6 ps at FF, stack's inside to 190.1 ps at FF |
-| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **PASS**, 29 checks | **FAIL**, 23 of 29 checks pass |
+| flat clock insertion, late | at most 595 ps | | | **605.4 ps** at SS |
+| flat skew | at most 100 ps | | | **103.1 ps** at SS, 87.5 ps at FF |
+| flat setup and hold, both modes | at least 0 | | | **setup -65.3 ps** at SS (the return chain's choice path); **hold -26.3 ps** at FF (the top's own scan hops); into the partitions met, from them into the top's registers **-21.3 ps** at FF |
+| flat clock latency budget | the specification's windows | | | **missed**: own registers to 576.5 ps, lanes' inside from 121.7 ps at FF, stack's inside to 189.8 ps at FF; every partition clock pin in its window |
+| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **PASS**, 29 checks | **FAIL**, 22 of 29 checks pass |
 
 Misses are in bold. The flat rows come from `scripts/flat_timing.sh` on
-r21's final databases (the r20 partitions and r21's top); the top's own
-hold misses enter them. The top of r21 is worse than r16's: its ECO now
-reroutes the whole top, which ended with more markers than the route it
-started from and with setup, hold and slew misses that r16 did not have.
-The die areas and figures are the recorded sign-off figures in
-`runs/signoff.csv`. The hold-buffer, SLVT, utilization, channel and
-scan-flush rows are the project's checks on the same databases (all pass;
-the lane's with r15's figures). The history behind these figures is in
-`runs/history.rst`, the run table in `runs/index.rst`, and the last records
-in `runs/r20-stack-routed-array-ir-estimate.rst` and
-`runs/r21-top-on-r20-partitions-flat-timing.rst`.
+r22's final databases; the top's own misses enter them. The die areas and
+sign-off figures are the recorded ones in `runs/signoff.csv`. The
+hold-buffer, SLVT, utilization, channel and scan-flush rows are the project's
+checks (the top's from r21 until its checks of r22 are recorded; the lane's
+with r15's figures). The history behind these figures is in
+`runs/history.rst`, the run table in `runs/index.rst`, and the last record in
+`runs/r22-new-machine-return-chain.rst`.
 
 ## Closed and open
 
@@ -71,7 +70,9 @@ Closed:
 - RTL of every unit at full size with `POOLS` = 16, frozen at eb6d5b0 (r09).
   The stack's link table (read rows of 16 entries) and its refill clock gate
   changed after it, with their reasons in r18, and the top's per-lane order
-  registers are kept apart in synthesis since 839af1d (r21).
+  registers are kept apart in synthesis since 839af1d (r21). The top's
+  return multiplexer is a chain of two-way stages since 5db73bb (r22,
+  review row C1).
 - The self-checking testbench, its runs passing at every level, with the
   throughput and latency goals met, and the stack's own port bench.
 - The lane from RTL to GDS, SIGNOFF PASS (r15, again in r20 with the same
@@ -82,40 +83,41 @@ Closed:
 - `axi_rvalid` reaches no clock gate since r18 (the refill gate opens on
   `axi_rready`), which removes the flat setup path of r16 by design; flat
   timing of r21 reads +8.5 ps there.
-- At the top: structure, crossings, constrained, clocks, equivalence,
-  gate-level simulation and the other checks that pass in r21; setup, hold
-  and slew passed in r16 and fail in r21.
+- At the top: structure, crossings, constrained, equivalence, gate-level
+  simulation and the other checks that pass in r22; setup, hold and slew
+  passed in r16 and fail in r21 and r22.
+- Lane 2's corner (class 5 of the closure plan): with the return chain the
+  top's route ends at 91 markers (a baseline without it, built beside it on
+  the same partitions: 456; r20: 1,158) and 18 of the final markers remain
+  there (r21: 2,885).
 - The project's checks, each seen failing on its case in `tests/cases/`.
 - The partitions' views carry their input checks with the SDC's derates,
   which `write_timing_model` leaves out (r17).
-- CI, 17 of 17 steps in a fresh clone of 839af1d with an empty HOME.
+- CI, 17 of 17 steps in a fresh clone of 839af1d with an empty HOME (not
+  run on the commits of r22).
 
 Open, each listed in `signoff/pending`:
 
-- Top routing, DRC and LVS (r21: 3,238 router markers and 932 shorts, 541
-  DRC markers, 74 LVS shorts), nearly all above lane 2's north-west corner,
-  where lane 2's fill pins meet about 1,040 nets crossing the channel at
-  x = 160 um. Tried in r21 and not kept: the lanes' data registers as placed
-  blocks (global route overflow rose to 904 cells), the corner cleared of
-  rows (the crossings did not fall and the tree stage failed its hold
-  repair), lane 2 mirrored (impossible on the M3 and M5 track grids), the
-  lanes' north pins swapped (the overflow moved with lane 2's fill pins and
-  rose). Next: lane 2's fill pins spread wider, or the lanes 0 and 1 traffic
-  taken off the channel over lane 2, with a review row.
-- Top slack and slew (r21: setup -24.6 ps, hold -75.4 ps at FF, 205 pins
-  over 320 ps): the ECO's whole reroute (since 6fa4971) ends worse than its
-  repair's estimate; r16's ECO met all three.
-- Top IR drop (r21: 3.98% on VDD, 5.33% on VSS against 2.5%, at the stack's
-  pins' centre). Two of the four feed straps asked for were drawn. The
-  estimate of r20 (1.66% and 2.13%) did not hold.
-- Flat timing (r21): setup -75.5 ps at SS from the order registers, which
-  synthesis merged into one set for the four lanes, into lane 0 (held apart
-  in the RTL since 839af1d, not yet built); hold misses
-  of the top's own scan hops and from the partitions into the top's
-  registers; insertion 652.8 ps, skew 145.6 ps at SS and 129.4 ps at FF;
-  lane 3's pin, the own registers, the lanes' inside latency at FF (1.4 ps
-  under) and the stack's at FF (7.1 ps over, with a tree spread of 29.3 ps in
-  a 30 ps window). `axi_rvalid` meets (+8.5 ps).
+- Top routing, DRC and LVS (r22: 291 router markers and 88 shorts, 65 DRC
+  markers, 25 LVS shorts, one of them VDD to VSS), nearly all at x 51 to
+  57 um over lane 0's return pins in the top's own region, a few at lane 2's
+  fill pins. Four tries at lane 2's corner in r21 were not kept; the return
+  chain of r22 moved the markers off it.
+- Top slack, slew and port skew (r22: setup -65.3 ps on the chain's choice
+  path, hold -26.3 ps at FF on scan hops, 97 pins over 320 ps, port skew
+  62.6 ps against 55.6 ps): the ECO's repair met setup, hold and slew on its
+  estimates, and its whole reroute lost them. Next: stages 1 and 2 of the
+  chain deciding from their own and the western lanes' pending bits, and a
+  repair round that keeps the wires.
+- Top IR drop (r21 and r22, same grid: 3.98% on VDD, 5.33% on VSS against
+  2.5%, at the stack's pins' centre). Two of the four feed straps asked for
+  were drawn. A denser M8 mesh over the stack's pins is not yet tried.
+- Flat timing (r22): setup -65.3 ps (the chain path), hold misses of the
+  top's scan hops and from the partitions into the top's registers (to
+  -21.3 ps at FF), insertion 605.4 ps, skew 103.1 ps at SS (87.5 ps at FF,
+  met), the own registers to 576.5 ps, the lanes' inside latency at FF
+  (1.3 ps under) and the stack's at FF (6.8 ps over, a tree spread of
+  28.5 ps in a 30 ps window). Every partition clock pin is in its window.
 - Top levels: open until a top is signed off.
 - Release 1.0 has not been run.
 
