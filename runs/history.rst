@@ -375,7 +375,7 @@ Known weaknesses
   into one set kept in ``u_lane_regs3`` (80 flops, found in r21). Lane 0's
   order bus then crossed the channel from above lane 3, the worst flat setup
   path of r21 (-75.5 ps at SS). A keep attribute holds the copies apart since
-  839af1d; no top has been built with it.
+  839af1d, and the top of r22 was built with it.
 - No lane can be placed mirrored at the top: its pins lie on M3 and M5 tracks
   whose offsets (0.009 on 0.036 um, 0.012 on 0.048 um) no position of a
   mirrored lane can meet on both layers (r21).
@@ -384,3 +384,17 @@ Known weaknesses
   leaves no margin.
 - The IR estimate of r20 (1.66% and 2.13%) did not hold on the top of r21
   (3.98% and 5.33%, at the stack); why the two differ is not known.
+- The return chain's stages are kept apart only by the keep attribute on
+  their output nets. The flow's synthesis kept them (r22), while a synthesis
+  of the arbiter alone with other settings folded them back; the top's
+  floorplan stage checks the netlist for it.
+- In the chain, the lane choice reaches stage 1 from every lane's pending bit
+  and the data come back east through two more stages in the same cycle,
+  the worst setup path of r22 (-65.3 ps at SS after the ECO's reroute).
+- The top's tree stage needed 2,584 hold buffers on the r22 partitions (r20:
+  1,942) and its cap was raised to 15% of the cells; the hold-buffer share
+  of the area is still judged by its own check.
+- The router markers of r22's top lie over lane 0's return pins in the
+  top's own region (266 of 293), a place that r21 did not show because lane
+  2's corner held most of its markers. Their cause has not been read.
+

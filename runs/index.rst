@@ -468,3 +468,12 @@ record beside this file.
      - 
      - 541
      - 2,860.8
+   * - r22
+     - all
+     - every level rebuilt on a new machine (lane and stack PASS again); the top with its return multiplexer as a chain through its ECO (whole reroute, 293 markers), GDS, whole sign-off (FAIL: clocks; open: routing, ir, drc, lvs, slack, electrical) and flat timing; a baseline top without the chain to its route (456 markers)
+     - -65.3
+     - -1,251.1
+     - -26.3
+     - 0
+     - 65
+     - 3,038.8

@@ -115,8 +115,8 @@ registers are placed.
 Both tops first stopped in the tree stage: the hold repair on the scan hops
 between the own registers' leaves reached the stock cap of 10% of the cells
 (RSZ-0060), the chain's at 2,323 buffers with -14.6 ps left. Commit dcd02f0
-raises the cap to 15% (r20 needed 1,942). The project's own check still
-holds the hold cells under 10% of the area after routing.
+raises the cap to 15% (r20 needed 1,942). The project's own check of the
+hold cells' share of the area judges the result after routing (below).
 
 .. list-table:: Top, tree and global route (flow's reading)
    :header-rows: 1
@@ -230,6 +230,13 @@ stages in the same cycle. Each stage only has to be right when the chosen
 lane lies at or west of it, so stages 1 and 2 can decide from the pending
 bits of their own and the western lanes and the pointer. That RTL change is
 the next step; it was not made in this run.
+
+The project's checks on the same database (``make -k check-scan-fla_top
+check-hold-fla_top check-slvt-fla_top check-channels``): scan shift passes
+(32 chains), SLVT 3.2% passes, channels 11.62 um pass, and the hold-buffer
+share fails at 10.08% of the cell area (3,002 cells, 306.4 um2; r21: 7.57%),
+the cost of the tree stage's raised cap. The lane and stack checks were not
+run again in r22.
 
 Flat timing
 ~~~~~~~~~~~

@@ -42,8 +42,8 @@ the whole block.
 | routing, DRC, LVS | clean | clean | clean at sign-off (the router's report keeps 389 markers, see below) | **291 markers and 88 shorts, 65 DRC markers, 25 LVS shorts** |
 | static IR drop, worst rail | 0.5%, top 2.5% | 0.35% | 0.28% | **5.33%** (VSS), **3.98%** (VDD) |
 | power at TT, workload run | | 20.2 mW | 82.3 mW | 176.6 mW |
-| hold buffers | under 10% of cell area | 7.18% | 1.91% | 7.57% |
-| SLVT share | at most 35% of cells | 9.6% | 7.2% | 4.4% |
+| hold buffers | under 10% of cell area | 7.18% | 1.91% | **10.08%** (3,002 cells) |
+| SLVT share | at most 35% of cells | 9.6% | 7.2% | 3.2% |
 | starting utilization | lane 54%, stack 52% | 54.6% | 52.4% | |
 | channels between partitions | at most 12 um | | | 11.62 um |
 | die area | 3,780, 24,200, 70,400 um2 | 3,760.5 um2 | 24,033.4 um2 | 69,956 um2 |
@@ -57,8 +57,8 @@ Misses are in bold. The flat rows come from `scripts/flat_timing.sh` on
 r22's final databases; the top's own misses enter them. The die areas and
 sign-off figures are the recorded ones in `runs/signoff.csv`. The
 hold-buffer, SLVT, utilization, channel and scan-flush rows are the project's
-checks (the top's from r21 until its checks of r22 are recorded; the lane's
-with r15's figures). The history behind these figures is in
+checks on the same databases (the lane's with r15's figures); all pass
+but the top's hold-buffer share. The history behind these figures is in
 `runs/history.rst`, the run table in `runs/index.rst`, and the last record in
 `runs/r22-new-machine-return-chain.rst`.
 
@@ -109,6 +109,8 @@ Open, each listed in `signoff/pending`:
   estimates, and its whole reroute lost them. Next: stages 1 and 2 of the
   chain deciding from their own and the western lanes' pending bits, and a
   repair round that keeps the wires.
+- Top hold buffers (r22): 3,002 cells, 10.08% of the cell area against
+  under 10%, after the tree stage's cap was raised to 15% of the cells.
 - Top IR drop (r21 and r22, same grid: 3.98% on VDD, 5.33% on VSS against
   2.5%, at the stack's pins' centre). Two of the four feed straps asked for
   were drawn. A denser M8 mesh over the stack's pins is not yet tried.
