@@ -209,7 +209,11 @@ flow runs are made at every level.
        change of choice while the register holds, reset and scan shift) the
        register takes exactly the chosen lane's entry. A synthesis of the
        arbiter alone with the kept nets still mapped the register from all
-       four entries, so the floorplan stage checks the flow's netlist.
+       four entries, so the floorplan stage checks the flow's netlist. The
+       review also named the choice's timing: every lane's pending bit
+       reached stage 1 and the data came back east (r22: -65.3 ps at SS).
+       Each stage now decides from its own and the western lanes' pending
+       bits and the pointer.
      - Equivalence of the arbiter against the four-way version, ``merge``,
        ``workload`` and ``random``, the floorplan stage's chain check, and
        the nets across the channel with global route overflow (r22)

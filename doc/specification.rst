@@ -694,8 +694,12 @@ The per-lane fill, order and return registers and the return multiplexer sit
 along the 11.6 um channel, next to each lane's north pins and the stack's south
 pins. Lane 0's set sits in the top's region just north of lane 0. The return
 multiplexer is a chain of three two-way stages, one by each of lanes 1 to 3.
-Each stage takes its own lane's entry when round robin chooses that lane and
-otherwise passes on the chunk that comes from the west, and the last stage
+Each stage takes its own lane's entry when that lane is pending and no lane
+west of it is pending ahead of it in round-robin order, and otherwise passes
+on the chunk that comes from the west. A stage is right whenever the chosen
+lane is its own or lies west of it, so its choice needs no pending bit from
+the east, and the chain delivers exactly the lane that round robin chose. The
+last stage
 feeds the ``lane_ret_*`` register by the stack's return pins, over lane 3.
 Every north-south cut over the lane row therefore carries one return bus. The
 stages' outputs are kept as nets in synthesis, so that the chain is not folded

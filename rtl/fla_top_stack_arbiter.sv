@@ -137,9 +137,25 @@ module fla_top_stack_arbiter (
     end
   end
 
-  assign ret_chain1 = (ret_lane == 2'd1) ? ret_entry[1] : ret_entry[0];
-  assign ret_chain2 = (ret_lane == 2'd2) ? ret_entry[2] : ret_chain1;
-  assign ret_chain3 = (ret_lane == 2'd3) ? ret_entry[3] : ret_chain2;
+  // Stage k only has to be right when the chosen lane is k or west of it, so
+  // it takes lane k when no western lane is pending ahead of it in round-robin
+  // order. Its choice then needs no pending bit from the east.
+  logic [3:1] ret_stage_pick;
+
+  always_comb begin
+    for (int k = 1; k < 4; k++) begin
+      ret_stage_pick[k] = ret_pending[k];
+      for (int j = 0; j < k; j++) begin
+        if (ret_pending[j] && 2'(j - ret_pointer) < 2'(k - ret_pointer)) begin
+          ret_stage_pick[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign ret_chain1 = ret_stage_pick[1] ? ret_entry[1] : ret_entry[0];
+  assign ret_chain2 = ret_stage_pick[2] ? ret_entry[2] : ret_chain1;
+  assign ret_chain3 = ret_stage_pick[3] ? ret_entry[3] : ret_chain2;
 
   always_ff @(posedge ret_clk) begin
     lane_ret_lane <= ret_lane;
