@@ -292,5 +292,20 @@ A second ECO round
 A second round with the partitions' ECO script (``flow/eco.tcl``, ECO_FROM
 eco, kept wires) was started on the signed-off database by hand, outside the
 Makefile, to see whether it repairs the top without a whole reroute. Its
-guide session had not ended after half an hour when this record was written,
-so it has no result here.
+repair session, which begins with a global route of a wire-free copy for the
+guides, had not ended after 37 minutes and was stopped to free the machine
+for the next build, so it has no result. The top's own ECO took a few
+minutes for the same kind of session, with the top's routing reserve boxes,
+which the partitions' script does not read; that difference was not looked
+into.
+
+After the run
+~~~~~~~~~~~~~
+
+Commit 633aaee lets each chain stage decide from its own and the western
+lanes' pending bits and the pointer, which removes the round trip of the
+worst setup path. It is equivalent to the four-way multiplexer (yosys
+``equiv_induct``, 302 of 302 cells; the same check with the order test
+reversed leaves 262 unproven), the bench passes (15 of 15), and in the
+flow's synthesis both stages' 262 outputs drive a cell. No top had been
+routed with it when this record was written.
