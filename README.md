@@ -72,7 +72,9 @@ Closed:
   changed after it, with their reasons in r18, and the top's per-lane order
   registers are kept apart in synthesis since 839af1d (r21). The top's
   return multiplexer is a chain of two-way stages since 5db73bb (r22,
-  review row C1).
+  review row C1), whose stages decide from their own and the western lanes'
+  pending bits since 633aaee (bench, coverage, mutants and an equivalence
+  proof against the four-way multiplexer pass; no top routed with it yet).
 - The self-checking testbench, its runs passing at every level, with the
   throughput and latency goals met, and the stack's own port bench.
 - The lane from RTL to GDS, SIGNOFF PASS (r15, again in r20 with the same
@@ -106,9 +108,9 @@ Open, each listed in `signoff/pending`:
 - Top slack, slew and port skew (r22: setup -65.3 ps on the chain's choice
   path, hold -26.3 ps at FF on scan hops, 97 pins over 320 ps, port skew
   62.6 ps against 55.6 ps): the ECO's repair met setup, hold and slew on its
-  estimates, and its whole reroute lost them. Next: stages 1 and 2 of the
-  chain deciding from their own and the western lanes' pending bits, and a
-  repair round that keeps the wires.
+  estimates, and its whole reroute lost them. The chain's choice path is
+  changed in the RTL since 633aaee and not yet built; a repair round that
+  keeps the wires is next.
 - Top hold buffers (r22): 3,002 cells, 10.08% of the cell area against
   under 10%, after the tree stage's cap was raised to 15% of the cells.
 - Top IR drop (r21 and r22, same grid: 3.98% on VDD, 5.33% on VSS against
