@@ -307,5 +307,33 @@ lanes' pending bits and the pointer, which removes the round trip of the
 worst setup path. It is equivalent to the four-way multiplexer (yosys
 ``equiv_induct``, 302 of 302 cells; the same check with the order test
 reversed leaves 262 unproven), the bench passes (15 of 15), and in the
-flow's synthesis both stages' 262 outputs drive a cell. No top had been
-routed with it when this record was written.
+flow's synthesis both stages' 262 outputs drive a cell. Coverage and
+mutants pass on it (survivors 101 and 105, as before), and CI passed 17 of 17
+steps in a fresh clone of 448ee54 with an empty HOME.
+
+A top on 633aaee and the r22 partitions was started in a scratch checkout
+(``make route-fla_top``) and reached global route before this record was
+landed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chain of 5db73bb
+     - chain of 633aaee
+   * - tree: setup, hold at FF, hold buffers
+     - +10.9 ps, +5.7 ps, 2,584
+     - +4.9 ps, +5.9 ps, 2,641
+   * - global route overflow
+     - 0 after 11 extra rounds
+     - 0 after 8 extra rounds
+   * - global route usage and wire
+     - 750,020 (11.92%), 476,424 um
+     - 757,227 (12.04%), 481,488 um
+   * - global route setup, hold at FF
+     - -18.6 ps on 14 endpoints into ``lane_ret_data``, -5.7 ps
+     - -20.1 ps on 1 endpoint (``u_stack/axi_rvalid``), +3.1 ps
+
+No ``lane_ret_data`` endpoint misses at global route any more. The one
+miss is the AXI read-valid input into the stack, which r21's flat timing
+read at +8.5 ps. Its route, ECO and sign-off are the next run's.

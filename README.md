@@ -95,8 +95,7 @@ Closed:
 - The project's checks, each seen failing on its case in `tests/cases/`.
 - The partitions' views carry their input checks with the SDC's derates,
   which `write_timing_model` leaves out (r17).
-- CI, 17 of 17 steps in a fresh clone of 839af1d with an empty HOME (not
-  run on the commits of r22).
+- CI, 17 of 17 steps in a fresh clone of 448ee54 with an empty HOME.
 
 Open, each listed in `signoff/pending`:
 
