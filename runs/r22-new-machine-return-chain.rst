@@ -336,4 +336,6 @@ landed:
 
 No ``lane_ret_data`` endpoint misses at global route any more. The one
 miss is the AXI read-valid input into the stack, which r21's flat timing
-read at +8.5 ps. Its route, ECO and sign-off are the next run's.
+read at +8.5 ps. Its detailed route had read 11,273, 3,350 and 2,940 markers
+after its first three passes (5db73bb's: 10,269, 2,951 and 2,220) when the
+record was landed; its end, ECO and sign-off are the next run's.
