@@ -330,16 +330,59 @@ while {[partition_room] > $pad_delay + $tolerance && $common < 16} {
 puts "Common padding: $common buffers"
 
 # REGISTER PADDING
-# The register tree then takes pads of its own, after the port buffer, until
-# the mean of the top's registers reaches the middle of its window at SS. The
-# first drives the wire to the tree's roots and is the strongest.
+# The register tree then takes pads of its own, after the port buffer, while
+# its latest leaf stays within balance_tolerance of the middle of the own
+# window at SS, so that the balance below brings the early leaves up to the
+# middle instead of leaving the late ones above it. The first pad drives the
+# wire to the tree's roots and is the strongest.
+proc own_by_leaf {} {
+  set groups [dict create]
+  sta::worst_slack_cmd max
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver == "NULL"} {
+      fail "no clock driver for [get_full_name $pin]"
+    }
+    dict lappend groups [$driver getInst] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $groups
+}
+
+# The clock gate above a leaf, or an empty string for the ungated tree.
+proc gate_of {inst} {
+  while {$inst != "NULL"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    set inst [expr {$driver == "NULL" ? "NULL" : [$driver getInst]}]
+  }
+  return ""
+}
+
+proc spread_line {label groups} {
+  set values [concat {*}[dict values $groups]]
+  format "%s: own registers %.1f to %.1f ps at SS, mean %.1f, over %d leaves" $label \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] [dict size $groups]
+}
+
+proc latest_leaf {} {
+  tcl::mathfunc::max {*}[lmap values [dict values [own_by_leaf]] { mean $values }]
+}
+
+set balance_tolerance 12.0
 set port_buffer_net [[[$block findInst clk_port_buffer] findITerm Y] getNet]
 set register_roots [lmap iterm [loads_of $port_buffer_net] {
   expr {[$iterm getInst] == $trunk_head ? [continue] : $iterm}
 }]
 set registers 0
 set master BUFx12_ASAP7_75t_L
-while {[window_middle fla_top slow] - [mean [dict get [own_latencies] slow]] > $tolerance && $registers < 16} {
+while {[latest_leaf] + $pad_delay <= [window_middle fla_top slow] + $balance_tolerance && $registers < 16} {
   set inst [pad $port_buffer_net $register_roots $pad_location $master]
   set register_roots [list [$inst findITerm A]]
   set master BUFx4_ASAP7_75t_L
@@ -368,6 +411,105 @@ if {[llength $sram_pins] > 0} {
   puts "Quota SRAM [$sram getName] clocked by [$inst getName] from the parent of [$best getName]"
   refresh
 }
+
+# OWN REGISTER BALANCE
+# The tree builder balances each clock gate's tree and the ungated tree on
+# their own, and the gates hang at different depths of the clk tree. On the
+# r22 partitions the gates' registers came at 486 to 542 ps at SS and the
+# ungated leaves at 481 to 538 ps here, and r22's flat timing read the own
+# registers at 473.5 to 576.5 ps once routed (skew 103.1 ps). Each gate whose
+# registers are late moves up the clk tree, each early gate takes pads ahead
+# of its clock pin, and then each early leaf takes pads ahead of its input,
+# toward the middle of the own window at SS. A move or a gate's pad that
+# leaves the gate farther from the middle is taken back.
+set balance_target [window_middle fla_top slow]
+set groups [own_by_leaf]
+puts [spread_line "Before balance" $groups]
+
+set gates {}
+dict for {leaf values} $groups {
+  set gate [gate_of $leaf]
+  if {$gate != "" && $gate ni $gates} {
+    lappend gates $gate
+  }
+}
+
+# Mean latency at SS of the registers under a clock gate.
+proc gate_mean {gate} {
+  set values {}
+  dict for {leaf latencies} [own_by_leaf] {
+    if {[gate_of $leaf] == $gate} {
+      lappend values {*}$latencies
+    }
+  }
+  mean $values
+}
+
+set gate_moves 0
+set gate_pads 0
+foreach gate $gates {
+  set clock_input [$gate findITerm CLK]
+  set before [gate_mean $gate]
+  set late [expr {$before - $balance_target}]
+  while {$late > $balance_tolerance} {
+    set net [$clock_input getNet]
+    set parent [$net getFirstOutput]
+    if {$parent == "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} {
+      break
+    }
+    $clock_input disconnect
+    $clock_input connect [[[$parent getInst] findITerm A] getNet]
+    refresh
+    set now [expr {[gate_mean $gate] - $balance_target}]
+    if {abs($now) >= abs($late)} {
+      $clock_input disconnect
+      $clock_input connect $net
+      refresh
+      break
+    }
+    set late $now
+    incr gate_moves
+  }
+  for {set added 0} {$added < 4 && -$late > $balance_tolerance} {incr added} {
+    set net [$clock_input getNet]
+    lassign [$gate getLocation] x y
+    set inst [pad $net [list $clock_input] [list [microns $x] [microns $y]]]
+    refresh
+    set now [expr {[gate_mean $gate] - $balance_target}]
+    if {abs($now) >= abs($late)} {
+      set middle [$clock_input getNet]
+      $clock_input disconnect
+      $clock_input connect $net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $middle
+      refresh
+      break
+    }
+    set late $now
+    incr gate_pads
+  }
+  puts [format "Clock gate %s: registers at %.1f ps, now %.1f ps at SS" [$gate getName] $before \
+    [expr {$late + $balance_target}]]
+}
+puts "Clock gates: $gate_moves moves up the clk tree, $gate_pads pads"
+
+set leaf_pads 0
+dict for {leaf values} [own_by_leaf] {
+  set early [expr {$balance_target - [mean $values]}]
+  if {$early <= $balance_tolerance || [$leaf findITerm A] == "NULL"} {
+    continue
+  }
+  set count [expr {max(1, round($early / $pad_delay))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set input [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    set leaf [pad [$input getNet] [list $input] [list [microns $x] [microns $y]]]
+    incr leaf_pads
+  }
+}
+refresh
+puts "Leaves: $leaf_pads pads"
+puts [spread_line "After balance" [own_by_leaf]]
 
 # PARTITION AND SRAM PADDING
 # Each branch that is still early gets pads ahead of its own driver, placed at
