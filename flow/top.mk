@@ -21,7 +21,7 @@ $(eval $(call TOP_STAGE_RULES,grt,cts,flow/fla_top/global_route.tcl flow/fla_top
 $(eval $(call TOP_STAGE_RULES,route,grt,flow/fla_top/detail_route.tcl))
 
 # ECO
-$(eval $(call TOP_STAGE_RULES,eco,route,flow/fla_top/eco.tcl flow/eco_route.tcl flow/eco_helpers.tcl \
+$(eval $(call TOP_STAGE_RULES,eco,route,flow/fla_top/eco.tcl flow/eco_route.tcl flow/eco_helpers.tcl flow/tree_helpers.tcl \
   flow/fla_top/reserve.tcl flow/latency_budget.tcl))
 
 # The detailed route and the ECO's reroute run with eight threads, since they

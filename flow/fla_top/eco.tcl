@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/eco_helpers.tcl
+source flow/tree_helpers.tcl
 read_db $out/route.odb
 prepare_design
 
@@ -51,8 +52,8 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$scan_port getNet
 # 502.7 ps at SS in flat timing, against 480.5 to 550.8) while lanes 2 and 3
 # came 14 to 16 ps later, which took lane 3's pin out of its window. On the
 # extracted parasitics the register tree takes pads after the port buffer
-# until the mean of the own registers reaches the middle of its window at SS,
-# and each partition branch takes pads ahead of its pin driver, or gives up
+# while its latest leaf stays within balance_own_tolerance ps of the middle of
+# its window at SS, and each partition branch takes pads ahead of its pin driver, or gives up
 # the pads that the tree stage put there, until its pin is within
 # balance_tolerance ps of the middle of its window.
 source flow/latency_budget.tcl
@@ -140,9 +141,91 @@ foreach iterm [$port_net getITerms] {
 if {[llength $register_root] != 1} {
   fail "the clk port buffer drives [llength $register_root] register tree roots, not one"
 }
+proc own_by_leaf {} {
+  set groups [dict create]
+  sta::worst_slack_cmd max
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver == "NULL"} {
+      fail "no clock driver for [get_full_name $pin]"
+    }
+    dict lappend groups [$driver getInst] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $groups
+}
+
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  expr {$input == "NULL" ? [$inst findITerm CLK] : $input}
+}
+
+# The clock gate above a leaf, or an empty string for the ungated tree.
+proc gate_of {inst} {
+  while {$inst != "NULL"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set driver [[[clock_input $inst] getNet] getFirstOutput]
+    set inst [expr {$driver == "NULL" ? "NULL" : [$driver getInst]}]
+  }
+  return ""
+}
+
+# Takes out the tree stage's pad that drives only this input.
+proc unpad_input {input} {
+  set source [[$input getNet] getFirstOutput]
+  if {$source == "NULL" || ![string match clk_pad_* [[$source getInst] getName]] ||
+      [llength [[$input getNet] getITerms]] != 2} {
+    return 0
+  }
+  set pad [$source getInst]
+  set upper [[$pad findITerm A] getNet]
+  set middle [$input getNet]
+  $input disconnect
+  $input connect $upper
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $middle
+  estimate_nets [list $upper]
+  return 1
+}
+
+# Moves one group toward the target: returns the pads added less those taken out.
+proc balance_group {inst latency} {
+  global balance_target balance_pad_delay balance_own_tolerance
+  set early [expr {$balance_target - $latency}]
+  set changed 0
+  if {$early > $balance_own_tolerance} {
+    for {set index 0} {$index < max(1, round($early / $balance_pad_delay))} {incr index} {
+      set inst [balance_pad [clock_input $inst]]
+      incr changed
+    }
+  } elseif {-$early > $balance_own_tolerance} {
+    for {set index 0} {$index < max(1, round(-$early / $balance_pad_delay))} {incr index} {
+      if {![unpad_input [clock_input $inst]]} {
+        break
+      }
+      incr changed -1
+    }
+  }
+  return $changed
+}
+
+proc spread_line {label groups} {
+  set values [concat {*}[dict values $groups]]
+  format "%s: own registers %.1f to %.1f ps at SS, mean %.1f, over %d leaves" $label \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] [dict size $groups]
+}
+
+proc latest_leaf {} {
+  tcl::mathfunc::max {*}[lmap values [dict values [own_by_leaf]] { mean $values }]
+}
+
+set balance_own_tolerance 12.0
+set balance_pad_delay 22.0                ;# a BUFx4 pad at SS on the extracted tree
 set own_before [own_mean]
 set added 0
-while {[window_middle fla_top] - [own_mean] > $balance_tolerance && $added < 8} {
+while {[latest_leaf] + $balance_pad_delay <= [window_middle fla_top] + $balance_own_tolerance && $added < 8} {
   set register_root [[balance_pad $register_root] findITerm A]
   incr added
 }
@@ -173,6 +256,35 @@ foreach inst [$block getInsts] {
   puts [format "Clock balance: %s/clk %.1f ps at SS, %.1f ps after %d pads out and %d in (window middle %.1f ps)" \
     [$inst getName] $before [slow_latency $pin] $removed $added [window_middle $level]]
 }
+
+# OWN REGISTER BALANCE
+# The tree stage balances the clock gates and the leaves of the own registers
+# on estimated wires. Here each gate and then each leaf whose registers are
+# early by more than balance_tolerance ps at SS takes pads ahead of it, and
+# one that is late gives up the pads that the tree stage put there, toward
+# the middle of the own window. The balance runs on the extracted tree, whose
+# wires the reroute keeps.
+set balance_target [window_middle fla_top]
+set groups [own_by_leaf]
+puts [spread_line "Clock balance before" $groups]
+
+set gates [dict create]
+dict for {leaf values} $groups {
+  set gate [gate_of $leaf]
+  if {$gate != ""} {
+    dict lappend gates $gate {*}$values
+  }
+}
+set gate_changes 0
+dict for {gate values} $gates {
+  incr gate_changes [balance_group $gate [mean $values]]
+}
+set leaf_changes 0
+dict for {leaf values} [own_by_leaf] {
+  incr leaf_changes [balance_group $leaf [mean $values]]
+}
+puts [format "Clock balance: clock gates %+d pads, leaves %+d pads" $gate_changes $leaf_changes]
+puts [spread_line "Clock balance after" [own_by_leaf]]
 
 # GUIDES
 # The repair needs an incremental global route, and the routed block's own
@@ -257,10 +369,9 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] ce
 # that the ECO left alone. Routing only the touched nets on them did not
 # converge: 14,886 markers to 2,080 in eight passes on r16 (the route had left
 # 88), and 28,651 to 9,510 in four on r17 (the route had left 494), while each
-# pass took as long as one of the route's. So every wire comes off and the top
-# is routed again on those guides, with as many passes as the route stage: the
-# ECO then ends where a route of the changed top ends. The touched nets are
-# still counted for the record.
+# pass took as long as one of the route's. So every signal wire comes off and
+# the top is routed again on those guides, with as many passes as the route
+# stage: the ECO then ends where a route of the changed top ends.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -272,14 +383,26 @@ foreach net [$block getNets] {
   }
   incr touched
 }
+# The clock nets that the ECO left alone keep their wires. Rerouted, the own
+# registers' leaves moved by up to 40 ps against the extracted tree that the
+# balance and the hold repair had just read (r22: own registers 467 to 563 ps
+# at SS in flat timing), and the scan hops missed hold by up to 26 ps.
 set unrouted 0
+set kept_clocks 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+  if {[$net isSpecial] || [$net getWire] == "NULL"} {
+    continue
   }
+  set name [$net getName]
+  if {[$net getSigType] == "CLOCK" && [dict exists $pins_before $name] &&
+      [dict get $pins_before $name] == [net_pins $net]} {
+    incr kept_clocks
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
 }
-puts "ECO: $touched nets changed, every net's wires taken off ($unrouted nets) for a whole reroute"
+puts "ECO: $touched nets changed, $unrouted nets' wires taken off for a reroute, $kept_clocks clock nets kept"
 route_guides touched
 
 # A stop on a pin without an access point is handled as in
