@@ -774,10 +774,18 @@ VSS    35 + 40i, i = 0 to 8       30 + 40j, j = 0 to 3       36
 M9 straps run vertically and M8 straps horizontally, 2.0 um wide (the largest
 width these layers allow). Two straps of a pad's rail run under each pad
 column, 4 um either side of its centre, and two M8 straps run under each pad
-row in the same way, so rails alternate every 20 um on both layers. Each row
-of partitions is also to get an M8 strap of each rail across the middle of
-its supply pins, where the spacing to the pad rows' straps allows, since
-the top's analysis draws a partition's current there. The IR
+row in the same way, so rails alternate every 20 um on both layers. Between
+the pads' straps, M9 is filled to a 4 um pitch over the whole die with the
+rails alternating, and M8 to a 4 um pitch above the lane row, mostly VSS,
+since the stack's VSS current must run east on M8 to pads 12.7 um from its
+pins' centre. The fill straps are 1.92 um wide and keep 2.04 um from their
+neighbours, because pdngen drops a strap nearer than that without a warning.
+
+The top's analysis draws a partition's current at the centre of its supply
+pins, so each partition gets a feed pair, one strap of each rail side by side
+and centred on that point, on the first top layer that crosses its pins: an
+M8 pair (0.96 um wide, 1.04 um apart) across the lanes' M5 pins and an M7
+pair (0.544 um wide, 0.192 um apart) across the stack's M6 pins. The IR
 analysis feeds each pad at six points, on its two M9 straps at the pad's centre
 and 6 um above and below it. A single point a bump would pass all of a pad's
 current through one spot of a thin M9 strap.

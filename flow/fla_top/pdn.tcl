@@ -35,105 +35,118 @@ foreach {net centre count} {VDD 11 9 VDD 19 9 VSS 31 9 VSS 39 9} {
     -offset [expr {$centre - $core_origin}] -number_of_straps $count
 }
 
+# STACK MESH
+# Above the lanes the M8 mesh is filled in to a 4 um pitch. Only the VDD
+# pads' straps and one strap between them are VDD there: the VDD pads'
+# columns pass over the stack's supply-pin centre, while the nearest VSS pads
+# lie 12.7 um east of it and M8 is the only east-west layer that can carry
+# the stack's VSS current to them. The lanes keep the bump map's M8 alone,
+# since every M8 strap over a lane takes M6 tracks for its stacked vias.
+# pdngen leaves out, without a warning, a strap that lies within twice the
+# rule deck's spacing of another strap of either net: in trials on the r22
+# database it dropped 2.0 um straps 2.0 um apart and drew them 2.04 um apart.
+# So the fill straps are 1.92 um wide, 2.04 um from a pad's strap.
+set lane_top 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] == "fla_lane"} {
+    set lane_top [expr {max($lane_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+  }
+}
+set core_top [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]]
+set mesh_straps {}
+for {set centre [expr {40 * floor($lane_top / 40) + 2}]} {$centre + 1.0 <= $core_top} {set centre [expr {$centre + 4}]} {
+  set phase [expr {round($centre) % 40}]
+  if {$centre - 1.0 < $lane_top || $phase in {6 14 26 34}} {
+    continue
+  }
+  set net [expr {$phase == 10 ? "VDD" : "VSS"}]
+  lappend mesh_straps [list $net M8 $centre 1.92]
+  add_pdn_stripe -grid core -layer M8 -nets $net -width 1.92 -pitch 40 \
+    -offset [expr {$centre - $core_origin}] -number_of_straps 1
+}
+puts "Stack mesh: [llength $mesh_straps] M8 straps between y = $lane_top um and the core's top"
+
+# M9 FILL
+# M9 is filled in to a 4 um pitch across the whole die, the rails
+# alternating, so that each rail has a strap every 8 um with the pads'
+# straps among them. The lanes' feed straps (below) then reach M9 every 8 um
+# instead of running up to 24 um along M8 to a pad's strap.
+set core_right [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMax]]
+foreach {net phase} {VDD 3 VSS 7 VSS 15 VSS 23 VDD 27 VDD 35} {
+  set count 0
+  for {set centre $phase} {$centre + 1.0 <= $core_right} {set centre [expr {$centre + 40}]} {
+    lappend mesh_straps [list $net M9 $centre 1.92]
+    incr count
+  }
+  add_pdn_stripe -grid core -layer M9 -nets $net -width 1.92 -pitch 40 \
+    -offset [expr {$phase - $core_origin}] -number_of_straps $count
+}
+
 # PARTITION FEEDS
-# The drop analysis draws a partition's whole current at the centre of its
-# supply pins. A lane's pins are its M5 straps, 0.12 um wide, and with the
-# nearest M8 strap of the bump map 7.6 um away, 22 straps of that length in
-# parallel took 34.5 mV of a lane's 29 mA (run r15). So each row of
-# partitions gets an M8 strap of each rail across the middle of its pins, as
-# near their centre as the spacing of 1.0 um to the other straps allows, if
-# that is nearer than the rail's nearest strap so far. The rail that lies
-# farther from the centre is placed first. The lanes' straps reach them by
-# stacked vias and the stack's through the M7 straps. With 1.0 um of space,
-# the rule deck's figure for straps this wide, pdngen drew in run r16 only
-# the lanes' VSS strap (3.9 um from its neighbour) of the three asked for,
-# without a warning; in single-strap trials on the floorplan it dropped a
-# strap 1.54 um from its neighbour and drew one 3.04 um away. So the straps
-# keep 3.0 um, and every strap asked for is looked up after pdngen.
-set m8_width 2.0
-set m8_space 3.0
-set feed_straps {}
-set m8_pitch 0.08
-set m8_taken {}
-foreach {net centre count} {VDD 6 5 VDD 14 5 VSS 26 4 VSS 34 4} {
-  for {set index 0} {$index < $count} {incr index} {
-    lappend m8_taken [list $net [expr {$centre + 40 * $index}]]
-  }
-}
-proc m8_free {centre} {
-  global m8_taken m8_width m8_space
-  foreach strap $m8_taken {
-    if {abs([lindex $strap 1] - $centre) < $m8_width + $m8_space - 1e-6} {
-      return 0
-    }
-  }
-  return 1
-}
-proc m8_nearest {net centre} {
-  global m8_taken
-  set nearest 1e9
-  foreach strap $m8_taken {
-    if {[lindex $strap 0] == $net} {
-      set nearest [expr {min($nearest, abs([lindex $strap 1] - $centre))}]
-    }
-  }
-  return $nearest
-}
-proc pin_centre_y {inst net} {
+# The drop analysis draws a partition's whole current at the centre of each
+# of its supply pin shapes, so every pin shape carries its share from that
+# point to the top's nearest via on it. In run r22 the stack's 117 mA entered
+# at M7 straps 4 um either side of the centre, and that length of its M6 pins
+# took about 19 mV of VDD's 27.9 mV. The lanes' M5 pins met the nearest VSS
+# strap 4.3 um from their centre, which took 22 mV of VSS's 34.2 mV. So each
+# partition gets a pair of feed straps, VSS and VDD side by side and centred
+# on its pins' centre, on the first top layer that crosses the pins: M7 over
+# the stack's M6 pins, at the M7 straps' width and spacing, and M8 over the
+# lanes' M5 pins. The M8 pair is 0.96 um wide, under the rule deck's 1.0 um
+# class, so that pdngen keeps the two 1.04 um apart and each lies 1.0 um from
+# the centre.
+proc pin_centre {inst net} {
+  set xs {}
   set ys {}
+  set layers {}
   foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
     foreach box [$mpin getGeometry] {
+      lappend xs [$box xMin] [$box xMax]
       lappend ys [$box yMin] [$box yMax]
+      lappend layers [[$box getTechLayer] getName]
     }
   }
-  if {$ys == {}} {
+  if {$xs == {}} {
     fail "[$inst getName] has no $net pin shapes"
   }
+  set layers [lsort -unique $layers]
+  if {[llength $layers] != 1} {
+    fail "[$inst getName] has $net pins on [join $layers {, }]"
+  }
   lassign [$inst getOrigin] x y
-  ord::dbu_to_microns [expr {$y + ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  list [lindex $layers 0] \
+    [ord::dbu_to_microns [expr {$x + ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
+    [ord::dbu_to_microns [expr {$y + ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
-set feed_rows {}
+set feeds {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] in {fla_lane fla_stack}} {
-    dict set feed_rows [$inst getName] [list [pin_centre_y $inst VDD] [pin_centre_y $inst VSS]]
+  set master [[$inst getMaster] getName]
+  if {$master ni {fla_lane fla_stack}} {
+    continue
   }
+  lassign [pin_centre $inst VDD] pin_layer vdd_x vdd_y
+  lassign [pin_centre $inst VSS] vss_layer vss_x vss_y
+  if {$pin_layer != $vss_layer} {
+    fail "[$inst getName] has VDD pins on $pin_layer and VSS pins on $vss_layer"
+  }
+  if {[[[ord::get_db_tech] findLayer $pin_layer] getDirection] == "HORIZONTAL"} {
+    set feed [list M7 0.544 [expr {($vdd_x + $vss_x) / 2}] 0.736 0.004]
+  } else {
+    set feed [list M8 0.96 [expr {($vdd_y + $vss_y) / 2}] 2.0 0.08]
+  }
+  dict set feeds $feed 1
 }
-set feed_rows [lsort -unique [dict values $feed_rows]]
-set feeds 0
-foreach row $feed_rows {
-  lassign $row vdd_centre vss_centre
-  set order [list [list VDD $vdd_centre -1] [list VSS $vss_centre 1]]
-  if {[m8_nearest VSS $vss_centre] > [m8_nearest VDD $vdd_centre]} {
-    set order [lreverse $order]
+set feed_straps {}
+foreach feed [dict keys $feeds] {
+  lassign $feed layer width middle separation grid
+  set vss_centre [snap [expr {$middle - $separation / 2}] $grid]
+  foreach {net centre} [list VSS $vss_centre VDD [expr {$vss_centre + $separation}]] {
+    lappend feed_straps [list $net $layer $centre $width]
+    puts [format "Feed strap: %s on %s at %.3f um, %.3f um from the pins' centre at %.3f um" \
+      $net $layer $centre [expr {abs($centre - $middle)}] $middle]
+    add_pdn_stripe -grid core -layer $layer -nets $net -width $width -pitch 40 \
+      -offset [expr {$centre - $core_origin}] -number_of_straps 1
   }
-  foreach entry $order {
-    lassign $entry net centre side
-    set nearest [m8_nearest $net $centre]
-    set found {}
-    for {set step 0} {$step <= 200 && $found == {}} {incr step} {
-      foreach sign {1 -1} {
-        set candidate [snap [expr {$centre + $side * (1.5 + $sign * $step * $m8_pitch)}] $m8_pitch]
-        if {$found == {} && [m8_free $candidate]} {
-          set found $candidate
-        }
-      }
-    }
-    if {$found == {} || abs($found - $centre) >= $nearest} {
-      puts [format "Feed strap: none added for %s, whose nearest strap lies %.2f um from the pins' centre at %.3f um" \
-        $net $nearest $centre]
-      continue
-    }
-    lappend m8_taken [list $net $found]
-    lappend feed_straps [list $net $found]
-    incr feeds
-    puts [format "Feed strap: %s on M8 at y = %.2f um, %.2f um from the pins' centre (nearest before: %.2f um)" \
-      $net $found [expr {abs($found - $centre)}] $nearest]
-    add_pdn_stripe -grid core -layer M8 -nets $net -width $m8_width -pitch 40 \
-      -offset [expr {$found - $core_origin}] -number_of_straps 1
-  }
-}
-if {$feeds == 0} {
-  fail "no feed strap was added"
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -163,25 +176,33 @@ add_pdn_connect -grid quota -layers {M4 M5}
 
 pdngen
 
-# pdngen can leave out a strap without a warning (see PARTITION FEEDS).
-foreach strap $feed_straps {
-  lassign $strap net centre
-  set low [ord::microns_to_dbu [expr {$centre - $m8_width / 2}]]
-  set high [ord::microns_to_dbu [expr {$centre + $m8_width / 2}]]
+# pdngen can leave out a strap without a warning, so every strap added above
+# is looked up.
+foreach strap [concat $mesh_straps $feed_straps] {
+  lassign $strap net layer centre width
+  set low [ord::microns_to_dbu [expr {$centre - $width / 2}]]
+  set high [ord::microns_to_dbu [expr {$centre + $width / 2}]]
   set drawn 0
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] == "M8" &&
-          abs([$box yMin] - $low) <= 1 && abs([$box yMax] - $high) <= 1} {
+      if {[$box isVia] || [[$box getTechLayer] getName] != $layer} {
+        continue
+      }
+      if {$layer == "M8"} {
+        set edges [list [$box yMin] [$box yMax]]
+      } else {
+        set edges [list [$box xMin] [$box xMax]]
+      }
+      if {abs([lindex $edges 0] - $low) <= 1 && abs([lindex $edges 1] - $high) <= 1} {
         set drawn 1
       }
     }
   }
   if {!$drawn} {
-    fail "pdngen did not draw the $net feed strap at y = $centre um"
+    fail "pdngen did not draw the $net strap on $layer at $centre um"
   }
 }
-puts "Feed straps drawn: [llength $feed_straps]"
+puts "Straps added and drawn: [llength $mesh_straps] in the mesh fill, [llength $feed_straps] feeds"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
