@@ -24,7 +24,8 @@ set strip_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 # as short as the one through the channel, so the router takes whichever is
 # free. Far sinks lie at least strip_span um from the driver, all on one side
 # of it. The fill and order buses reach three lanes from one buffer each, so
-# their west lanes' sinks go to the strip and lane 2's stay on the channel.
+# their west lanes' sinks go to the strip, a repeater under each lane, and
+# lane 2's stay on the channel.
 # Nets are taken longest first, up to strip_nets over any 5 um of the strip.
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -73,7 +74,29 @@ foreach net [$block getNets] {
   }
   set farthest [expr {$west ? [tcl::mathfunc::min {*}$far_x] : [tcl::mathfunc::max {*}$far_x]}]
   set middle [expr {($driver_x + [tcl::mathop::+ {*}$far_x] / [llength $far_x]) / 2}]
-  lappend candidates [list [expr {abs($farthest - $driver_x)}] $net $far $driver_x $farthest $middle]
+  lappend candidates [list [expr {abs($farthest - $driver_x)}] $net $far $driver_x $farthest]
+}
+
+# The far sinks by the lane whose outline lies under them, west to east.
+proc sinks_by_lane {sinks} {
+  global lane_boxes
+  set groups [dict create]
+  foreach sink $sinks {
+    lassign [pin_location $sink] x
+    set best 0
+    set best_distance 1e18
+    foreach box $lane_boxes {
+      set low [ord::dbu_to_microns [$box xMin]]
+      set high [ord::dbu_to_microns [$box xMax]]
+      set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+      if {$distance < $best_distance} {
+        set best $low
+        set best_distance $distance
+      }
+    }
+    dict lappend groups $best $sink
+  }
+  lmap low [lsort -real [dict keys $groups]] { dict get $groups $low }
 }
 
 set bin 5.0
@@ -81,9 +104,10 @@ set load [dict create]
 set strip_y [expr {($strip_top + $strip_bottom) / 2}]
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set count 0
+set taken 0
 set refused 0
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-  lassign $candidate span net sinks driver_x farthest middle
+  lassign $candidate span net sinks driver_x farthest
   set bins {}
   set full 0
   for {set index [expr {int(min($driver_x, $farthest) / $bin)}]} {$index <= int(max($driver_x, $farthest) / $bin)} {incr index} {
@@ -98,32 +122,45 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   foreach index $bins {
     dict incr load $index
   }
-  set name strip_buffer_$count
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [ord::microns_to_dbu $middle] [ord::microns_to_dbu $strip_y]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType SIGNAL
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $output
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  foreach changed [list [$net getName] [$output getName]] {
-    est::estimate_parasitic_net [sta::find_net $changed]
-  }
-  # The slack is read again with the repeater in, since one path can cross
-  # several channel nets: in run r15 three repeaters on the path from lane 0's
-  # ret_valid took 350 ps of it and left -12.2 ps at sign-off. A repeater that
-  # leaves its far sinks under strip_slack ps comes out again.
-  if {[tcl::mathfunc::min {*}[lmap sink $sinks { pin_slack $sink }]] < $strip_slack} {
-    foreach sink $sinks {
+
+  # Each lane's sinks get their own repeater under them, so that the net
+  # rises over that lane. With one repeater for lanes 0 and 1, the fill and
+  # order buses ran west along lane 0's north edge across its return pins,
+  # and r22's route left 88 of its 92 markers there.
+  set added {}
+  foreach group [sinks_by_lane $sinks] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex [pin_location $sink] 0 }]] / [llength $group]}]
+    set name strip_buffer_[expr {$count + [llength $added]}]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $strip_y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType SIGNAL
+    foreach sink $group {
       $sink disconnect
-      $sink connect $net
+      $sink connect $output
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    est::estimate_parasitic_net [sta::find_net [$output getName]]
+    lappend added [list $inst $output $group]
+  }
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+
+  # The slack is read again with the repeaters in, since one path can cross
+  # several channel nets: in run r15 three repeaters on the path from lane 0's
+  # ret_valid took 350 ps of it and left -12.2 ps at sign-off. Repeaters that
+  # leave their far sinks under strip_slack ps come out again.
+  if {[tcl::mathfunc::min {*}[lmap sink $sinks { pin_slack $sink }]] < $strip_slack} {
+    foreach entry $added {
+      lassign $entry inst output group
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
     est::estimate_parasitic_net [sta::find_net [$net getName]]
     foreach index $bins {
       dict incr load $index -1
@@ -131,10 +168,11 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     incr refused
     continue
   }
-  incr count
+  incr count [llength $added]
+  incr taken
 }
 global_connect
-puts "Strip repeaters: $count of [llength $candidates] channel nets with sinks over $strip_span um away, at most [tcl::mathfunc::max 0 {*}[dict values $load]] over any point of the strip; $refused taken out again on their sinks' slack"
+puts "Strip repeaters: $count for $taken of [llength $candidates] channel nets with sinks over $strip_span um away, at most [tcl::mathfunc::max 0 {*}[dict values $load]] over any point of the strip; $refused taken out again on their sinks' slack"
 
 # ROUTING RESOURCES
 apply_routing_reserve
