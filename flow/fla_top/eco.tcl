@@ -236,7 +236,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {fla_lane fla_stack}} {
     continue
   }
-  set level [[$inst getMaster] getName]
+  set partition [[$inst getMaster] getName]
   set pin [sta::find_pin [$inst getName]/clk]
   set driver [[[$inst findITerm clk] getNet] getFirstOutput]
   if {$driver == "NULL"} {
@@ -245,16 +245,16 @@ foreach inst [$block getInsts] {
   set driver [$driver getInst]
   set before [slow_latency $pin]
   set removed 0
-  while {[slow_latency $pin] - [window_middle $level] > $balance_tolerance && [unpad $driver]} {
+  while {[slow_latency $pin] - [window_middle $partition] > $balance_tolerance && [unpad $driver]} {
     incr removed
   }
   set added 0
-  while {[window_middle $level] - [slow_latency $pin] > $balance_tolerance && $added < 8} {
+  while {[window_middle $partition] - [slow_latency $pin] > $balance_tolerance && $added < 8} {
     balance_pad [$driver findITerm A]
     incr added
   }
   puts [format "Clock balance: %s/clk %.1f ps at SS, %.1f ps after %d pads out and %d in (window middle %.1f ps)" \
-    [$inst getName] $before [slow_latency $pin] $removed $added [window_middle $level]]
+    [$inst getName] $before [slow_latency $pin] $removed $added [window_middle $partition]]
 }
 
 # OWN REGISTER BALANCE
