@@ -394,7 +394,20 @@ Known weaknesses
 - The top's tree stage needed 2,584 hold buffers on the r22 partitions (r20:
   1,942) and its cap was raised to 15% of the cells; the hold-buffer share
   of the area is still judged by its own check.
-- The router markers of r22's top lie over lane 0's return pins in the
-  top's own region (266 of 293), a place that r21 did not show because lane
-  2's corner held most of its markers. Their cause has not been read.
+- The router markers of r22's and the release's top lay over lane 0's
+  return pins, where lanes 0 and 1's fill and order bits ran west from one
+  shared strip repeater each. r24 gives each lane its own repeater and
+  routes clean, on one build only.
+- The release's stack (r23) read setup +9.6 ps against +15.9 ps in r22 from
+  the same files, so a rebuilt partition's figures move by several ps.
+- r24's sign-off ran without the partitions' own sign-off reports, so its
+  power and IR figures leave out the partitions' current and its levels
+  check fails. The IR estimate for r24's grid (1.76% and 1.95%) comes from
+  sign-off's ir check on r22's routed top with only the grid rebuilt, and
+  most of its gain rests on vias at the point where that check draws each
+  partition's current.
+- r24's flat timing used the final stages' parasitics, not sign-off's.
+- The own clock balance adds about 400 pads at the tree stage and about 270
+  at the ECO, judged on estimated and extracted wires, and the ECO keeps
+  the clock wires only where its changes leave a net's pins alone.
 

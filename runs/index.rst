@@ -477,3 +477,21 @@ record beside this file.
      - 0
      - 65
      - 3,038.8
+   * - r23
+     - all
+     - release 1.0 (28883af): one ``make signoff`` from a clean checkout and ``--release`` on each level; lane and stack PASS, top FAIL (clocks, record; open: routing, ir, drc, lvs, slack, electrical), flat timing and the top's hold-buffer share miss
+     - +1.9
+     - 0.0
+     - -16.7
+     - 0
+     - 75
+     - 3,113.0
+   * - r24
+     - ``fla_top``
+     - own clock balance, clock wires kept through the ECO, feed straps and mesh fill, a strip repeater a lane (4de9d7c) on the r22 partitions, through sign-off and flat timing: route and ECO end at 0 markers, routing, DRC, LVS and clocks clean, flat timing passes at SS
+     - -3.6
+     - -3.6
+     - -0.8
+     - 0
+     - 0
+     - 3,228.0

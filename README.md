@@ -9,120 +9,86 @@ in two levels: four lane partitions (`fla_lane`), one stack partition
 (`fla_stack`) and the top (`fla_top`) with tenant quota, arbitration and the
 register ring, 17 SRAMs in all.
 
-![Top after its ECO, on the partitions' final views (r22)](runs/img/fla_top_final.png)
+![Top after its ECO, on the partitions' final views (r24)](runs/img/fla_top_final.png)
 
-The top of run r22: lanes 0 to 3 along the south, the stack to the north-east,
+The top of run r24: lanes 0 to 3 along the south, the stack to the north-east,
 the monitor keep-out (red) above lane 1 and the quota SRAM to the west.
 
 ## Status
 
 The design is not signed off: the lane and the stack are, the top is not.
-Every level was built again on a new machine in r22. The partitions'
-figures below are r20's, recorded in `runs/signoff.csv` with the commit named
-in their column; their sign-off runs of r22 passed again (lane setup +16.9 ps,
-stack +15.9 ps, see the r22 record). The top's figures come from r22 on the
-r22 partitions, with the return multiplexer as a chain (5db73bb, dcd02f0),
-whose sign-off ended SIGNOFF FAIL (clocks fail; routing, ir, drc, lvs, slack
-and electrical open). The SRAMs have typical-only Liberty views, so every
-timing and power figure that passes through them is an estimate. The top's
-own sign-off times the partitions by their abstracts, and the flat rows time
-the whole block.
 
-| target | limit | lane (r20, 6fa4971) | stack (r20, a7b8286) | top (r22, dcd02f0) |
-|---|---|---|---|---|
-| allocations and frees a kilocycle, four lanes | at least 4,000 each | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
-| first allocate response on a head-cache hit | at most 10 cycles | 10 | 10 | 10 |
-| bench runs | all pass | 11 of 11 | 11 of 11 | 11 of 11 |
-| mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 |
-| coverage, lines and branches | at least 90% | 100%, 100% | 99.6%, 99.5% | 99.7%, 99.3% |
-| setup slack at SS | at least 0 | +22.5 ps | +17.7 ps | **-65.3 ps** (r16: +1.4 ps) |
-| hold slack at FF | at least 0 | +5.5 ps | +6.2 ps | **-26.3 ps** (r16: +1.5 ps) |
-| clock slew at TT | at most 60 ps | 25.0 ps | 37.0 ps | 44.6 ps; **port skew 62.6 ps** at SS on one port register (at most 55.6 ps) |
-| signal slew | at most 320 ps | 314.8 ps | 314.3 ps | **97 pins over**, worst 467.2 ps (r16: 309.8 ps) |
-| routing, DRC, LVS | clean | clean | clean at sign-off (the router's report keeps 389 markers, see below) | **291 markers and 88 shorts, 65 DRC markers, 25 LVS shorts** |
-| static IR drop, worst rail | 0.5%, top 2.5% | 0.35% | 0.28% | **5.33%** (VSS), **3.98%** (VDD) |
-| power at TT, workload run | | 20.2 mW | 82.3 mW | 176.6 mW |
-| hold buffers | under 10% of cell area | 7.18% | 1.91% | **10.08%** (3,002 cells) |
-| SLVT share | at most 35% of cells | 9.6% | 7.2% | 3.2% |
-| starting utilization | lane 54%, stack 52% | 54.6% | 52.4% | |
-| channels between partitions | at most 12 um | | | 11.62 um |
-| die area | 3,780, 24,200, 70,400 um2 | 3,760.5 um2 | 24,033.4 um2 | 69,956 um2 |
-| flat clock insertion, late | at most 595 ps | | | **605.4 ps** at SS |
-| flat skew | at most 100 ps | | | **103.1 ps** at SS, 87.5 ps at FF |
-| flat setup and hold, both modes | at least 0 | | | **setup -65.3 ps** at SS (the return chain's choice path); **hold -26.3 ps** at FF (the top's own scan hops); into the partitions met, from them into the top's registers **-21.3 ps** at FF |
-| flat clock latency budget | the specification's windows | | | **missed**: own registers to 576.5 ps, lanes' inside from 121.7 ps at FF, stack's inside to 189.8 ps at FF; every partition clock pin in its window |
-| sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks | **PASS**, 29 checks | **FAIL**, 22 of 29 checks pass |
+Release 1.0 is commit 28883af (run r23): one `make -j3 signoff` from a clean
+checkout, then `signoff run signoff/NAME.toml --release` on each level.
 
-Misses are in bold. The flat rows come from `scripts/flat_timing.sh` on
-r22's final databases; the top's own misses enter them. The die areas and
-sign-off figures are the recorded ones in `runs/signoff.csv`. The
-hold-buffer, SLVT, utilization, channel and scan-flush rows are the project's
-checks on the same databases (the lane's with r15's figures); all pass
-but the top's hold-buffer share. The history behind these figures is in
-`runs/history.rst`, the run table in `runs/index.rst`, and the last record in
-`runs/r22-new-machine-return-chain.rst`.
+| level | `make signoff` | `--release` |
+|---|---|---|
+| `fla_lane` | SIGNOFF PASS, 29 checks | SIGNOFF PASS |
+| `fla_stack` | SIGNOFF PASS, 29 checks | SIGNOFF PASS |
+| `fla_top` | SIGNOFF FAIL: clocks, record; open: routing, ir, drc, lvs, slack, electrical | SIGNOFF FAIL |
+
+After the release, run r24 built the top of 4de9d7c on the same partitions.
+Its route and ECO end without a marker, and routing, DRC, LVS and clock
+checks are clean; setup (-3.6 ps), hold (-0.8 ps) and slew (35 pins) remain
+open. r24's top was not built by a clean `make signoff`, so release 1.0 still
+stands as the last whole run. The SRAMs have typical-only Liberty views, so
+every timing and power figure that passes through them is an estimate.
+
+| target | limit | lane (r23) | stack (r23) | top, release (r23, 28883af) | top (r24, 4de9d7c) |
+|---|---|---|---|---|---|
+| allocations and frees a kilocycle, four lanes | at least 4,000 each | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
+| first allocate response on a head-cache hit | at most 10 cycles | 10 | 10 | 10 | 10 |
+| setup slack at SS | at least 0 | +16.9 ps | +9.6 ps | +1.9 ps | **-3.6 ps** (`axi_rvalid` into the stack) |
+| hold slack at FF | at least 0 | +5.9 ps | +6.3 ps | **-16.7 ps** | **-0.8 ps** (one scan hop) |
+| signal slew | at most 320 ps | met | met | **118 pins**, worst 454.5 ps | **35 pins**, worst 411.2 ps |
+| clock slew at TT, port skew | 60 ps, 55.6 ps | 24.8 ps | 37.2 ps | 50.2 ps, 41.1 ps | 26.7 ps, 17.4 ps |
+| routing, DRC, LVS | clean | clean | clean | **168 shorts, 75 DRC markers, 42 LVS shorts** | clean |
+| static IR drop, worst rail | 0.5%, top 2.5% | met | met | **5.33%** | 1.95% (estimate, see r24) |
+| power at TT, workload run | | 20.2 mW | 82.3 mW | 176.7 mW | not judged (see r24) |
+| hold buffers | under 10% of cell area | 7.17% | 1.91% | **10.02%** | 7.92% |
+| SLVT share | at most 35% of cells | 9.6% | 7.2% | 3.9% | 3.8% |
+| die area | 3,780, 24,200, 70,400 um2 | 3,760.5 um2 | 24,033.4 um2 | 69,956 um2 | 69,956 um2 |
+| flat clock insertion, late | at most 595 ps | | | **645.1 ps** | 565.2 ps |
+| flat skew | at most 100 ps | | | **133.5 ps** SS, **115.6 ps** FF | 57.5 ps SS, 51.7 ps FF |
+| flat setup and hold, both modes | at least 0 | | | setup +9.0 ps; **hold -16.7 ps** at FF | setup +5.7 ps; **hold -0.8 ps** at FF |
+| flat clock latency budget | the specification's windows | | | **own registers to 614.4 ps**, lanes' inside from 121.7 ps at FF | **lanes' inside from 121.7 ps and stack's to 189.8 ps at FF** |
+| sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | **FAIL** | **FAIL** |
+
+Misses are in bold. The flat rows come from `scripts/flat_timing.sh`. r24's
+sign-off ran in a worktree without the partitions' own sign-off reports, so
+its levels check fails and its power and IR figures leave out the
+partitions' current; the IR figure shown is sign-off's ir check on r22's
+database with this grid and those reports. The records are in `runs/`
+(`runs/r23-release-1.0.rst`, `runs/r24-own-clock-balance-feed-straps.rst`),
+the run table in `runs/index.rst` and the history in `runs/history.rst`.
 
 ## Closed and open
 
 Closed:
 
 - The specification, interface, review table and integration notes in `doc/`.
-- RTL of every unit at full size with `POOLS` = 16, frozen at eb6d5b0 (r09).
-  The stack's link table (read rows of 16 entries) and its refill clock gate
-  changed after it, with their reasons in r18, and the top's per-lane order
-  registers are kept apart in synthesis since 839af1d (r21). The top's
-  return multiplexer is a chain of two-way stages since 5db73bb (r22,
-  review row C1), whose stages decide from their own and the western lanes'
-  pending bits since 633aaee (bench, coverage, mutants and an equivalence
-  proof against the four-way multiplexer pass; no top routed with it yet).
+- RTL of every unit at full size with `POOLS` = 16; the later changes are
+  listed with their reasons in `runs/history.rst`.
 - The self-checking testbench, its runs passing at every level, with the
   throughput and latency goals met, and the stack's own port bench.
-- The lane from RTL to GDS, SIGNOFF PASS (r15, again in r20 with the same
-  figures).
-- The stack from RTL to GDS on its link table placed as an array (r18, r20):
-  setup +17.7 ps (r14: -48.1 ps), TT clock slew 37.0 ps (218.4 ps), signal
-  slew 314.3 ps (324.2 ps), SIGNOFF PASS with 29 checks on a7b8286.
-- `axi_rvalid` reaches no clock gate since r18 (the refill gate opens on
-  `axi_rready`), which removes the flat setup path of r16 by design; flat
-  timing of r21 reads +8.5 ps there.
-- At the top: structure, crossings, constrained, equivalence, gate-level
-  simulation and the other checks that pass in r22; setup, hold and slew
-  passed in r16 and fail in r21 and r22.
-- Lane 2's corner (class 5 of the closure plan): with the return chain the
-  top's route ends at 91 markers (a baseline without it, built beside it on
-  the same partitions: 456; r20: 1,158) and 18 of the final markers remain
-  there (r21: 2,885).
+- The lane and the stack from RTL to GDS, SIGNOFF PASS in release 1.0.
+- Release 1.0 run and recorded (r23).
+- At the top, since r24: routing, DRC and LVS clean, the clock checks met,
+  the hold-buffer share under 10%, and flat timing met at SS in both modes.
 - The project's checks, each seen failing on its case in `tests/cases/`.
-- The partitions' views carry their input checks with the SDC's derates,
-  which `write_timing_model` leaves out (r17).
-- CI, 17 of 17 steps in a fresh clone of 448ee54 with an empty HOME.
+- CI, 17 of 17 steps in a fresh clone of 4de9d7c with an empty HOME.
 
 Open, each listed in `signoff/pending`:
 
-- Top routing, DRC and LVS (r22: 291 router markers and 88 shorts, 65 DRC
-  markers, 25 LVS shorts, one of them VDD to VSS), nearly all at x 51 to
-  57 um over lane 0's return pins in the top's own region, a few at lane 2's
-  fill pins. Four tries at lane 2's corner in r21 were not kept; the return
-  chain of r22 moved the markers off it.
-- Top slack, slew and port skew (r22: setup -65.3 ps on the chain's choice
-  path, hold -26.3 ps at FF on scan hops, 97 pins over 320 ps, port skew
-  62.6 ps against 55.6 ps): the ECO's repair met setup, hold and slew on its
-  estimates, and its whole reroute lost them. The chain's choice path is
-  changed in the RTL since 633aaee and not yet built; a repair round that
-  keeps the wires is next.
-- Top hold buffers (r22): 3,002 cells, 10.08% of the cell area against
-  under 10%, after the tree stage's cap was raised to 15% of the cells.
-- Top IR drop (r21 and r22, same grid: 3.98% on VDD, 5.33% on VSS against
-  2.5%, at the stack's pins' centre). Two of the four feed straps asked for
-  were drawn. A denser M8 mesh over the stack's pins is not yet tried.
-- Flat timing (r22): setup -65.3 ps (the chain path), hold misses of the
-  top's scan hops and from the partitions into the top's registers (to
-  -21.3 ps at FF), insertion 605.4 ps, skew 103.1 ps at SS (87.5 ps at FF,
-  met), the own registers to 576.5 ps, the lanes' inside latency at FF
-  (1.3 ps under) and the stack's at FF (6.8 ps over, a tree spread of
-  28.5 ps in a 30 ps window). Every partition clock pin is in its window.
-- Top levels: open until a top is signed off.
-- Release 1.0 has not been run.
+- Top setup -3.6 ps at SS on the `axi_rvalid` port into the stack, and hold
+  -0.8 ps at FF on one scan hop (r24).
+- Top slew: 35 pins over 320 ps at SS, the strip repeaters' inputs, and one
+  output at 24.2 fF (r24).
+- Flat timing at FF: the lanes' inside clock latency from 121.7 ps against
+  123 to 153 ps, the stack's to 189.8 ps against 153 to 183 ps, both set by
+  the partitions' own trees, and the hold hop above.
+- A clean `make signoff` of the r24 top with the partitions' own runs, which
+  would judge its IR drop, power and levels.
 
 Known weaknesses, and the mutants that survive with their reasons, are listed
 in `runs/history.rst`, section Known weaknesses.
