@@ -25,7 +25,7 @@ Verdicts
      - SIGNOFF PASS, 29 checks
    * - ``fla_top``
      - SIGNOFF FAIL: 22 passed; failed: clocks, record; open: routing, ir, drc, lvs, slack, electrical
-     - see the release row in the run table and the README
+     - SIGNOFF FAIL: 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, record (with ``--release`` an open item fails)
 
 The design is not signed off. ``make signoff`` exits 1, since the top fails
 and the project's checks miss flat timing and the top's hold-buffer share.
