@@ -76,7 +76,7 @@ Closed:
 - At the top, since r24: routing, DRC and LVS clean, the clock checks met,
   the hold-buffer share under 10%, and flat timing met at SS in both modes.
 - The project's checks, each seen failing on its case in `tests/cases/`.
-- CI, 17 of 17 steps in a fresh clone of 4de9d7c with an empty HOME.
+- CI, 17 of 17 steps in a fresh clone of d576fbb with an empty HOME.
 
 Open, each listed in `signoff/pending`:
 
