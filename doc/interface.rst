@@ -217,9 +217,9 @@ so ``free_ready`` can fall one cycle after that condition arises.
 
 Each charged free counts once for its tenant in the top, whatever its lane.
 The top keeps a 4-bit count a tenant, and each time a count wraps from 15 to
-0 the tenant is credited 16 extents. At most 15 freed extents a tenant are
-therefore not yet credited. The block does not check that a freed pointer was
-handed out.
+0 the tenant is owed 16 extents, which the quota unit releases (see Quota).
+At most 15 freed extents a tenant are therefore not yet credited. The block
+does not check that a freed pointer was handed out.
 
 Quota
 -----
@@ -235,10 +235,8 @@ the quota unit serves them, and each sees the result of every earlier one.
      - effect
    * - charge (tenant, width)
      - if in-use + width <= limit, in-use += width and the stripe is granted; otherwise nothing changes and it is refused
-   * - credit (tenant, n)
-     - in-use -= 16 x n, held at 0, with the same result as n credits of 16 in a row
-   * - refund (tenant, count)
-     - in-use -= count, held at 0
+   * - release (tenant, amount)
+     - in-use -= amount, held at 0, with the same result as the owed credits and refunds one after the other
    * - ring write of a limit
      - the limit changes; in-use is untouched
    * - ring read
@@ -251,14 +249,23 @@ over the limit. In cycles with no charge waiting the quota unit serves, in
 this order:
 
 * a ring access,
-* refunds, in round robin among lanes,
-* credits, in round robin among tenants, at most every other cycle.
+* releases, in round robin among tenants, at most every other cycle.
 
-A tenant's pending wraps (up to 15) are served as one credit with n equal to
-their number. A ring write of a limit served before a charge is seen by that
-charge.
+A tenant is owed 16 extents for each wrap of its free count and the count of
+each of its stripes' refunds, which the top takes from the lanes one a cycle in
+round robin, within four cycles. A release takes all that its tenant is owed,
+up to 4,095 extents. A ring write of a limit served before a charge is seen by
+that charge.
 
-Held at 0 means that a credit or refund never takes in-use below zero.
+A tenant is released at most 320 cycles after the wrap or refund that owes
+it, in any traffic. At most 64 releases are served before it in round robin.
+Charges take at most four cycles in any 8, and each release is followed by a
+cycle without one, so at least two releases are served in any 8 cycles, and a
+ring access, at most one a frame, adds at most 2 cycles. A tenant is owed at most 8
+extents a cycle (4 frees, and one refunded extent a cycle on each lane), so
+its amount never exceeds 2,576 and no credit or refund is lost.
+
+Held at 0 means that a release never takes in-use below zero.
 Software marks frees of never-charged pointers as uncharged, so the hold
 only matters when software breaks that rule.
 
@@ -305,18 +312,28 @@ stack keeps them apart by pool:
 * A pool whose DRAM count equals its region size is not spilled.
 * Only bit 1 of ``bresp`` and ``rresp`` marks an error (SLVERR or DECERR).
   A write response or read data that arrives with nothing outstanding, which
-  can happen after a drain timed out, is ignored.
+  can happen after a drain timed out, is accepted and ignored. It sets no
+  error bit, counts no lost pointers and changes no pool.
 
 Read data lands in one 256-bit refill entry. ``axi_rready`` is registered and
 is low while the entry is held.
 
 The stack spills when fewer than 64 chunk slots are free, from the pool with
-most chunks on chip. Lane pops take priority over spills, and a spill starts
-only while the AW and W channels are idle, with at most four spills awaiting
-their responses. A pool is refilled when it has chunks in DRAM, its chunks on
-chip plus its refills in flight number fewer than 4, and fewer than two of its
-refills are in flight. Pools with waiting lanes and no chunk on chip are
-refilled first.
+most chunks on chip among those with more than 4 on chip. Lane pops take
+priority over spills, and a spill starts only while the AW and W channels are
+idle, with at most four spills awaiting their responses. A pool is refilled
+when it has chunks in DRAM, its chunks on chip plus its refills in flight
+number fewer than 4, and fewer than two of its refills are in flight. Pools
+with waiting lanes and no chunk on chip are refilled first. A spill therefore
+never leaves its pool below 4 on chip and a refill never takes it above 4, so
+a spill and a refill never call for each other, and DRAM traffic stops once
+the host is idle.
+
+Each refill in flight, from its read's issue until its chunk is pushed or
+dropped, keeps a free slot. A read is issued only while at least two free
+slots are not kept, or one for a pool that a lane waits on with no chunk on
+chip. A lane chunk that takes slots leaves at least one free slot that is not
+kept, so a refill that a waiting lane needs can always be issued and land.
 
 Register ring
 -------------
@@ -613,7 +630,8 @@ and above sort last.
 
 The push side serves failed spills first, then refills, then lane chunks. A
 run's first chunk is taken only when both bank groups have a free slot, unless
-it is also the run's last. ``lane_pop_ready`` is low while the pool of the
+it is also the run's last, and a lane chunk waits while it would leave fewer
+free slots than the DRAM port keeps (see DRAM port). ``lane_pop_ready`` is low while the pool of the
 pop at the input already has four lanes waiting.
 
 A pool is dry when its bit of the non-empty mask is 0, that is with no chunk
@@ -641,7 +659,7 @@ Where requests meet
      - each builds apart, and each is spliced whole at its last chunk
    * - charges of one tenant from two lanes in one cycle
      - served one after the other; the second sees the first
-   * - a charge and a credit or refund of one tenant in adjacent cycles
+   * - a charge and a release of one tenant in adjacent cycles
      - each sees the other in serving order
    * - a ring limit write against a charge
      - served in arbiter order; a charge never writes the limit, a ring write never writes in-use
@@ -657,8 +675,8 @@ Where requests meet
      - never outstanding together (see DRAM port)
    * - a spill with its region full
      - not issued; another pool spills, or returns stop
-   * - no free slot and no pool can spill
-     - ``lane_ret_ready`` stays low until a slot frees, and lanes' free ports back up
+   * - no free slot beyond those kept for refills, and no pool can spill
+     - ``lane_ret_ready`` stays low until a pop frees a slot, and lanes' free ports back up. Refills still land, so pops of refilled pools free slots.
    * - AXI error responses
      - as in DRAM port
    * - each reset alone

@@ -235,19 +235,21 @@ falls in the cycle of the write and the SRAM returns the old word. The one
 three behind reads the SRAM. A ring write forwards its limit half and the
 other operations their in-use half, so each operation sees all earlier ones.
 
-Charges go first, in round robin among lanes. Ring accesses, refunds (round
-robin among lanes) and credits (round robin among tenants, at most every
-other cycle) use the cycles with no charge waiting, in that order. A ring access
-comes at most once a frame, so serving it first costs little. A lane sends at
-most one refund in 8 cycles and charges leave at least four free cycles in
-every 8, so a refund is served before the lane's next one. Credits wait as a
-count of pending credits per tenant, served in round robin among tenants, with
-all of one tenant's pending credits in one operation.
+Charges go first, in round robin among lanes. Ring accesses and releases
+(round robin among tenants, at most every other cycle) use the cycles with no
+charge waiting, in that order. A ring access comes at most once a frame, so
+serving it first costs little. Refunds take no quota cycle of their own. They
+are added to what their tenant is owed, so a release carries a tenant's
+credits and refunds together, and a refund storm cannot starve credits.
 
-The credit counters keep one 4-bit count a tenant and take up to four
-increments a cycle, one from each lane's ``free_tenant`` register. A count that
-wraps adds a pending credit of 16 for its tenant. Four lanes free at most four
-pointers a cycle, so all tenants together wrap at most once in 4 cycles.
+The credit counters keep a 4-bit free count and a 12-bit owed amount a
+tenant. The free count takes up to four increments a cycle, one from each
+lane's ``free_tenant`` register, and its wrap adds 16 to the owed amount. The
+counters take one lane's refund register a cycle, in round robin, and add its
+count to the owed amount a cycle later. Up to four tenants can wrap in one
+cycle, and a backlog of up to 64 tenants forms in ordinary traffic, so the
+owed amount is sized for the longest wait that *Dolerite-FLA interface*,
+Quota, gives (320 cycles at up to 8 extents a cycle).
 
 After a core reset the quota unit walks the table for 64 cycles, writing limits
 to all ones and in-use to zero.
@@ -453,8 +455,13 @@ refill entry, whose data is pushed as a run of one. When the stack spills and
 refills, and the addresses and region limits, are given in *Dolerite-FLA
 interface*, section DRAM port.
 
-If no slot is free and no pool can spill, ``lane_ret_ready`` stays low until a
-pop frees a slot, and the lanes' free ports back up behind it.
+Each refill in flight keeps a free slot from its read's issue until its chunk
+is pushed or dropped, and lane chunks leave one more (*Dolerite-FLA
+interface*, DRAM port). The slots are counted from the two groups' free counts
+less the refills in flight, in the cycle of use. If no other slot is free and
+no pool can spill, ``lane_ret_ready`` stays low until a pop frees a slot, and
+the lanes' free ports back up behind it. A refill for a waiting lane can still
+be issued and land, and its pop frees a slot.
 
 DRAM ordering
 -------------
@@ -897,10 +904,11 @@ Known weaknesses
 * The drain's time-out exists only so that a DDR controller that stopped
   answering cannot hold the block in reset. A response that arrives after it
   can pair with a transfer issued after the reset.
-* When no slot is free and no pool can spill, a lane's run in progress can wait
-  behind another lane's first chunk at the top's return multiplexer. Returns
-  resume when a pop frees a slot. This happens only when the block holds as
-  many free pointers as its chip and DRAM can store.
-* In the worst case, with every stripe of every lane refunded, refunds take all
-  the cycles that charges leave and credits wait. A tenant's pending count
-  holds 15 credits, so a wait of more than 240 of its frees would lose credits.
+* When the chip is full of pools that cannot spill (size 0, or region full), a
+  lane's run in progress can wait behind another lane's first chunk at the
+  top's return multiplexer, and free ports back up. Returns resume when a pop
+  frees a slot. Pops resume because the free slots kept for refills let a
+  waiting lane's pool be refilled.
+* A refund is released up to 320 cycles after its stripe, so for that time a
+  tenant near its limit can be refused a stripe that an immediate refund would
+  have let through.

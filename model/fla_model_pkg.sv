@@ -6,8 +6,9 @@ package fla_model_pkg;
   // A charge waits only behind other lanes' charges, so it is served within this many cycles of its
   // first request entering the lane.
   localparam int CHARGE_WINDOW = 10;
-  // Credits and refunds use the quota cycles that charges leave, at least half of them.
-  localparam int QUEUE_WINDOW = 64;
+  // A tenant's credits and refunds are released together, in round robin among tenants, within this many
+  // cycles.
+  localparam int QUEUE_WINDOW = 320;
   // Pointers of one pool that can be outside the stack's chunk lists at once: head caches, batch
   // buffers, fill and return registers, runs being built and AXI transfers.
   localparam int POOL_SLACK = 512;

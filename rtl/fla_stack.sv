@@ -278,6 +278,29 @@ module fla_stack (
     end
   end
 
+  // SLOTS BEYOND THE REFILLS IN FLIGHT
+  logic [15:0][15:0] dram_count;
+  logic [2:0]        refills_open;
+  logic              dram_used;
+  logic [9:0]        free_total;
+  logic              spare_one;
+  logic              spare_two;
+  logic              spare_three;
+  logic              spare_four;
+
+  always_comb begin
+    dram_used = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      dram_used = dram_used || dram_count[p] != 16'd0;
+    end
+  end
+
+  assign free_total = 10'(free_count[0]) + 10'(free_count[1]);
+  assign spare_one = free_total >= 10'(refills_open) + 10'd1;
+  assign spare_two = free_total >= 10'(refills_open) + 10'd2;
+  assign spare_three = free_total >= 10'(refills_open) + 10'd3;
+  assign spare_four = free_total >= 10'(refills_open) + 10'd4;
+
   // PUSH SIDE
   logic         refill_valid;
   logic [3:0]   refill_pool;
@@ -310,6 +333,11 @@ module fla_stack (
     .ready_valid   (ready_valid),
     .ready_addr    (ready_addr),
     .free_count    (free_count),
+    .dram_used     (dram_used),
+    .spare_one     (spare_one),
+    .spare_two     (spare_two),
+    .spare_three   (spare_three),
+    .spare_four    (spare_four),
     .take          (slot_take),
     .write_en      (push_en),
     .write_group   (push_group),
@@ -423,7 +451,6 @@ module fla_stack (
   logic [31:0]       cfg_write_data;
   logic [15:0][26:0] region_base;
   logic [15:0][15:0] region_size;
-  logic [15:0][15:0] dram_count;
   logic [1:0]        error_status;
   logic [31:0]       lost_count;
   logic [15:0]       spill_busy;
@@ -437,6 +464,9 @@ module fla_stack (
     .drain_done       (drain_done),
     .onchip           (onchip),
     .waiting          (waiting),
+    .spare_one        (spare_one),
+    .spare_two        (spare_two),
+    .refills_open     (refills_open),
     .cfg_write_en     (cfg_write_en),
     .cfg_write_addr   (cfg_write_addr),
     .cfg_write_data   (cfg_write_data),

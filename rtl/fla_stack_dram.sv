@@ -9,6 +9,9 @@ module fla_stack_dram (
   // pool state on chip
   input  logic [15:0][9:0]  onchip,
   input  logic [15:0]       waiting,
+  input  logic              spare_one,
+  input  logic              spare_two,
+  output logic [2:0]        refills_open,
 
   // registers
   input  logic              cfg_write_en,
@@ -126,6 +129,7 @@ module fla_stack_dram (
   logic [2:0]          reads_open;
   logic [3:0][3:0]     read_pools;    // pools of the reads in flight, oldest first
   logic                r_capture;
+  logic                r_take;        // a beat of a read in flight
   logic                r_event;
   logic                r_error;
   logic                refill_held;   // entry holds data not yet pushed or dropped
@@ -263,7 +267,9 @@ module fla_stack_dram (
 
   // REFILL CHOICE
   // A candidate is registered one cycle before its read is issued, and a
-  // spill of that pool is held off meanwhile.
+  // spill of that pool is held off meanwhile. A pool is refilled below four
+  // chunks on chip and spilled only above four, so that a spill never calls
+  // for a refill of its pool and a refill never makes its pool spillable.
   for (genvar p = 0; p < 16; p++) begin : g_need
     if (p < POOLS) begin : g_used
       assign needed[p] = dram_count[p] != 16'd0
@@ -272,6 +278,7 @@ module fla_stack_dram (
                       && 11'(onchip[p]) + 11'(refill_count[p]) < 11'd4;
       assign urgent[p] = needed[p] && waiting[p] && onchip[p] == 10'd0;
       assign spill_allowed[p] = !spill_busy[p]
+                             && onchip[p] > 10'd4
                              && refill_count[p] == 2'd0
                              && !(candidate_valid && candidate_pool == 4'(p))
                              && dram_count[p] < region_size[p];
@@ -311,8 +318,12 @@ module fla_stack_dram (
     end
   end
 
+  // A read is issued only with a free slot for its chunk beyond those of the
+  // refills in flight. One more is kept for reads of pools that a lane waits
+  // on with none on chip, since only those can free slots on a full chip.
   assign ar_issue = candidate_valid && needed[candidate_pool] && !axi_arvalid && !drain
-                 && reads_open != 3'(READS_MAX);
+                 && reads_open != 3'(READS_MAX)
+                 && (spare_two || (spare_one && urgent[candidate_pool]));
 
   // READ CHANNELS
   always_ff @(posedge clk) begin
@@ -328,8 +339,10 @@ module fla_stack_dram (
   end
 
   // Read data is taken one beat at a time into the refill entry, and ready
-  // stays low while the entry is held.
+  // stays low while the entry is held. A beat with no read in flight, left
+  // over from before a core reset, is accepted and dropped.
   assign r_capture = axi_rvalid && axi_rready;
+  assign r_take = r_capture && reads_open != 3'd0;
   assign read_error = r_event && r_error;
   assign refill_free = read_error || refill_take || (drain && refill_held);
 
@@ -341,8 +354,8 @@ module fla_stack_dram (
       refill_valid <= 1'b0;
     end else begin
       axi_rready <= !((refill_held && !refill_free) || r_capture);
-      r_event <= r_capture;
-      if (r_capture) begin
+      r_event <= r_take;
+      if (r_take) begin
         refill_held <= 1'b1;
       end else if (refill_free) begin
         refill_held <= 1'b0;
@@ -357,7 +370,7 @@ module fla_stack_dram (
 
   always_ff @(posedge clk) begin
     r_error <= axi_rresp[1];
-    if (r_capture) begin
+    if (r_take) begin
       refill_pool <= read_pools[0];
     end
   end
@@ -376,21 +389,23 @@ module fla_stack_dram (
     refill_data <= axi_rdata;
   end
 
+  assign refills_open = reads_open + 3'(refill_held);
+
   // Pools of the reads in flight, in issue order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_open <= '0;
     end else begin
-      reads_open <= reads_open + 3'(ar_issue) - 3'(r_capture && reads_open != 3'd0);
+      reads_open <= reads_open + 3'(ar_issue) - 3'(r_take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (r_capture) begin
+    if (r_take) begin
       read_pools <= {4'd0, read_pools[3:1]};
     end
     if (ar_issue) begin
-      read_pools[2'(reads_open - 3'(r_capture && reads_open != 3'd0))] <= candidate_pool;
+      read_pools[2'(reads_open - 3'(r_take))] <= candidate_pool;
     end
   end
 

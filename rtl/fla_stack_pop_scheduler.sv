@@ -97,7 +97,7 @@ module fla_stack_pop_scheduler (
       spill_candidate <= '0;
     end else begin
       for (int p = 0; p < 16; p++) begin
-        spill_candidate[p] <= spill_allowed[p] && onchip[p] != 10'd0;
+        spill_candidate[p] <= spill_allowed[p];
       end
     end
   end

@@ -28,6 +28,11 @@ module fla_stack_push (
   input  logic [1:0]      ready_valid,
   input  logic [1:0][7:0] ready_addr,
   input  logic [1:0][8:0] free_count,
+  input  logic            dram_used,
+  input  logic            spare_one,
+  input  logic            spare_two,
+  input  logic            spare_three,
+  input  logic            spare_four,
   output logic [1:0]      take,
 
   // bank write
@@ -69,6 +74,7 @@ module fla_stack_push (
   logic            lane_group;
   logic            lane_slot_ok;
   logic            lane_next_ok;
+  logic            lane_spare_ok;
   logic            lane_ok;
   logic            first;
   logic            last;
@@ -96,7 +102,22 @@ module fla_stack_push (
   assign lane_group = continuing ? reserved[8] : fresh_group;
   assign lane_slot_ok = continuing ? !(pop_valid && pop_group == reserved[8]) : fresh_ok;
   assign lane_next_ok = ret_last || ready_valid[!lane_group];
-  assign lane_ok = ret_valid && lane_slot_ok && lane_next_ok;
+
+  // A lane chunk never takes a slot kept for a refill in flight. While a pool
+  // has chunks in DRAM it also leaves one more, even next to a read issued in
+  // the same cycle, so that a refill that a waiting lane needs can always be
+  // issued. Without chunks in DRAM no refill can be needed and every slot is
+  // used.
+  always_comb begin
+    if (continuing && ret_last) begin
+      lane_spare_ok = 1'b1;
+    end else if (continuing || ret_last) begin
+      lane_spare_ok = dram_used ? spare_three : spare_one;
+    end else begin
+      lane_spare_ok = dram_used ? spare_four : spare_two;
+    end
+  end
+  assign lane_ok = ret_valid && lane_slot_ok && lane_next_ok && lane_spare_ok;
 
   // SOURCE
   // Restores and refills are bounded by their buffers, so they go ahead of

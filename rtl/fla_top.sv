@@ -173,7 +173,7 @@ module fla_top (
   // QUOTA AND RING
   logic credit_valid;
   logic [5:0] credit_tenant;
-  logic [7:0] credit_amount;
+  logic [11:0] credit_amount;
   logic credit_taken;
   logic ring_valid;
   logic ring_write;
@@ -642,10 +642,6 @@ module fla_top (
     .charge_taken   (charge_taken),
     .grant_load     (grant_load),
     .grant_ok       (grant_ok),
-    .refund_pending (refund_pending),
-    .refund_tenant  (refund_tenant_q),
-    .refund_count   (refund_count_q),
-    .refund_taken   (refund_taken),
     .credit_valid   (credit_valid),
     .credit_tenant  (credit_tenant),
     .credit_amount  (credit_amount),
@@ -666,6 +662,10 @@ module fla_top (
     .rst_n         (units_rst_n),
     .free_valid    (free_valid),
     .free_tenant   (free_tenant),
+    .refund_pending (refund_pending),
+    .refund_tenant  (refund_tenant_q),
+    .refund_count   (refund_count_q),
+    .refund_taken   (refund_taken),
     .credit_valid  (credit_valid),
     .credit_tenant (credit_tenant),
     .credit_amount (credit_amount),

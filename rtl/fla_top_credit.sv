@@ -1,39 +1,91 @@
-// Per-tenant free counters that queue a credit of 16 extents on each wrap.
+// Per-tenant release counters that gather credits of 16 freed extents and refunds into one release.
 module fla_top_credit (
   input  logic            clk,
   input  logic            rst_n,
   input  logic [3:0]      free_valid,
   input  logic [3:0][5:0] free_tenant,
+  input  logic [3:0]      refund_pending,
+  input  logic [3:0][5:0] refund_tenant,
+  input  logic [3:0][4:0] refund_count,
+  output logic [3:0]      refund_taken,
   output logic            credit_valid,
   output logic [5:0]      credit_tenant,
-  output logic [7:0]      credit_amount,
+  output logic [11:0]     credit_amount,
   input  logic            credit_taken
 );
 
   localparam int TENANTS = fla_pkg::TENANTS;
 
-  // Each counter holds the free count in [3:0] and the wraps not yet credited in [7:4], so a wrap carries straight into the pending field.
-  logic [TENANTS-1:0][7:0] counter;
-  logic [TENANTS-1:0]      pending;
-  logic [5:0]              pointer;
+  logic [TENANTS-1:0][3:0]  free_count;
+  logic [TENANTS-1:0][11:0] owed;      // extents to release
+  logic [TENANTS-1:0]       pending;
+  logic [5:0]               pointer;
 
-  // COUNT
+  // REFUNDS
+  // One lane's refund a cycle, in round robin. A lane sends at most one in 8
+  // cycles, so each is taken within four.
+  logic [1:0] refund_pointer;
+  logic       refund_any;
+  logic [1:0] refund_lane;
+  logic       refund_valid_q;
+  logic [5:0] refund_tenant_q;
+  logic [4:0] refund_count_q;
+
+  always_comb begin
+    refund_any = 1'b0;
+    refund_lane = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (refund_pending[2'(refund_pointer + 2'(i))]) begin
+        refund_any = 1'b1;
+        refund_lane = 2'(refund_pointer + 2'(i));
+      end
+    end
+  end
+
+  always_comb begin
+    refund_taken = 4'd0;
+    refund_taken[refund_lane] = refund_any;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter <= '0;
+      refund_pointer <= 2'd0;
+      refund_valid_q <= 1'b0;
+    end else begin
+      if (refund_any) begin
+        refund_pointer <= refund_lane + 2'd1;
+      end
+      refund_valid_q <= refund_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refund_tenant_q <= refund_tenant[refund_lane];
+    refund_count_q <= refund_count[refund_lane];
+  end
+
+  // COUNT
+  // A wrap of the free count from 15 to 0 owes the tenant 16 extents. A
+  // taken release clears what was owed, and what arrives in that cycle stays.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= '0;
+      owed <= '0;
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
-        logic [2:0] increment;
-        logic [3:0] waiting;
+        logic [2:0]  increment;
+        logic [4:0]  counted;
+        logic [11:0] kept;
+        logic [11:0] refunded;
         increment = 3'd0;
         for (int l = 0; l < 4; l++) begin
           increment = increment + {2'd0, free_valid[l] && (free_tenant[l] == 6'(t))};
         end
-        waiting = counter[t][7:4];
-        if (credit_taken && (credit_tenant == 6'(t))) begin
-          waiting = 4'd0;
-        end
-        counter[t] <= {waiting, counter[t][3:0]} + {5'd0, increment};
+        counted = {1'b0, free_count[t]} + {2'd0, increment};
+        kept = (credit_taken && (credit_tenant == 6'(t))) ? 12'd0 : owed[t];
+        refunded = (refund_valid_q && (refund_tenant_q == 6'(t))) ? 12'(refund_count_q) : 12'd0;
+        free_count[t] <= counted[3:0];
+        owed[t] <= kept + {7'd0, counted[4], 4'd0} + refunded;
       end
     end
   end
@@ -45,7 +97,7 @@ module fla_top_credit (
 
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
-      pending[t] = counter[t][7:4] != 4'd0;
+      pending[t] = owed[t] != 12'd0;
     end
   end
 
@@ -93,6 +145,6 @@ module fla_top_credit (
     end
   end
 
-  assign credit_amount = {counter[credit_tenant][7:4], 4'd0};
+  assign credit_amount = owed[credit_tenant];
 
 endmodule

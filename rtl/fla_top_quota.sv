@@ -12,14 +12,10 @@ module fla_top_quota (
   output logic [3:0]      grant_load,
   output logic            grant_ok,
 
-  // REFUNDS AND CREDITS
-  input  logic [3:0]      refund_pending,
-  input  logic [3:0][5:0] refund_tenant,
-  input  logic [3:0][4:0] refund_count,
-  output logic [3:0]      refund_taken,
+  // RELEASES
   input  logic            credit_valid,
   input  logic [5:0]      credit_tenant,
-  input  logic [7:0]      credit_amount,
+  input  logic [11:0]     credit_amount,
   output logic            credit_taken,
 
   // RING ACCESS
@@ -53,11 +49,8 @@ module fla_top_quota (
 
   // SELECT
   logic [1:0] charge_pointer;
-  logic [1:0] refund_pointer;
   logic       charge_any;
   logic [1:0] charge_lane;
-  logic       refund_any;
-  logic [1:0] refund_lane;
 
   always_comb begin
     charge_any = 1'b0;
@@ -70,30 +63,18 @@ module fla_top_quota (
     end
   end
 
-  always_comb begin
-    refund_any = 1'b0;
-    refund_lane = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (refund_pending[2'(refund_pointer + 2'(i))]) begin
-        refund_any = 1'b1;
-        refund_lane = 2'(refund_pointer + 2'(i));
-      end
-    end
-  end
+  logic        issue;
+  logic [1:0]  issue_kind;
+  logic [5:0]  issue_tenant;
+  logic [11:0] issue_amount;
 
-  logic       issue;
-  logic [1:0] issue_kind;
-  logic [5:0] issue_tenant;
-  logic [7:0] issue_amount;
-
-  // Charges first, then the ring, refunds and credits in cycles with no charge waiting
+  // Charges first, then the ring and releases in cycles with no charge waiting
   always_comb begin
     issue = walk_done;
     issue_kind = OP_CHARGE;
     issue_tenant = charge_tenant[charge_lane];
-    issue_amount = {3'd0, charge_width[charge_lane]};
+    issue_amount = {7'd0, charge_width[charge_lane]};
     charge_taken = 4'd0;
-    refund_taken = 4'd0;
     credit_taken = 1'b0;
     ring_taken = 1'b0;
     if (charge_any) begin
@@ -102,11 +83,6 @@ module fla_top_quota (
       issue_kind = ring_write ? OP_RING_WRITE : OP_RING_READ;
       issue_tenant = ring_tenant;
       ring_taken = walk_done;
-    end else if (refund_any) begin
-      issue_kind = OP_RELEASE;
-      issue_tenant = refund_tenant[refund_lane];
-      issue_amount = {3'd0, refund_count[refund_lane]};
-      refund_taken[refund_lane] = walk_done;
     end else if (credit_valid) begin
       issue_kind = OP_RELEASE;
       issue_tenant = credit_tenant;
@@ -120,13 +96,9 @@ module fla_top_quota (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       charge_pointer <= 2'd0;
-      refund_pointer <= 2'd0;
     end else begin
       if (charge_taken != 4'd0) begin
         charge_pointer <= charge_lane + 2'd1;
-      end
-      if (refund_taken != 4'd0) begin
-        refund_pointer <= refund_lane + 2'd1;
       end
     end
   end
@@ -136,7 +108,7 @@ module fla_top_quota (
   logic [1:0]  op_kind;
   logic [1:0]  op_lane;
   logic [5:0]  op_tenant;
-  logic [7:0]  op_amount;
+  logic [11:0] op_amount;
   logic        op_in_use;
   logic        op_from_result;
   logic        op_from_retire;
@@ -216,13 +188,15 @@ module fla_top_quota (
     in_use = entry[63:32];
   end
 
-  // The sum and difference are split at bit 8, since the amount is one byte. The low byte is added at once, and
-  // the upper 24 bits are only compared, incremented or decremented. This keeps the SRAM-to-result path to one
-  // short carry chain in each branch.
+  // The sum and difference are split at bit 8. A charge's width fits in the low byte, so the upper 24 bits are
+  // only compared or incremented, and a release subtracts its top four bits from them in two versions, with and
+  // without the low byte's borrow. This keeps the SRAM-to-result path to one short carry chain in each branch.
   logic [8:0]  lower_sum;
   logic [8:0]  lower_difference;
   logic [23:0] upper_plus_one;
-  logic [23:0] upper_minus_one;
+  logic [24:0] upper_less;
+  logic [24:0] upper_less_one;
+  logic [24:0] released_upper;
   logic        upper_below;
   logic        upper_same;
   logic        upper_next_same;
@@ -234,10 +208,11 @@ module fla_top_quota (
   logic [31:0] next_limit;
   logic [31:0] next_in_use;
 
-  assign lower_sum = {1'b0, in_use[7:0]} + {1'b0, op_amount};
-  assign lower_difference = {1'b0, in_use[7:0]} - {1'b0, op_amount};
+  assign lower_sum = {1'b0, in_use[7:0]} + {1'b0, op_amount[7:0]};
+  assign lower_difference = {1'b0, in_use[7:0]} - {1'b0, op_amount[7:0]};
   assign upper_plus_one = in_use[31:8] + 24'd1;
-  assign upper_minus_one = in_use[31:8] - 24'd1;
+  assign upper_less = {1'b0, in_use[31:8]} - {21'd0, op_amount[11:8]};
+  assign upper_less_one = {1'b0, in_use[31:8]} - {21'd0, op_amount[11:8]} - 25'd1;
   assign upper_below = in_use[31:8] < limit[31:8];
   assign upper_same = in_use[31:8] == limit[31:8];
   assign upper_next_same = (upper_plus_one == limit[31:8]) && (in_use[31:8] != 24'hff_ffff);
@@ -253,8 +228,9 @@ module fla_top_quota (
   end
 
   assign charged = {lower_sum[8] ? upper_plus_one : in_use[31:8], lower_sum[7:0]};
-  assign released_to_zero = lower_difference[8] && (in_use[31:8] == 24'd0);
-  assign released = released_to_zero ? 32'd0 : {lower_difference[8] ? upper_minus_one : in_use[31:8], lower_difference[7:0]};
+  assign released_upper = lower_difference[8] ? upper_less_one : upper_less;
+  assign released_to_zero = released_upper[24];
+  assign released = released_to_zero ? 32'd0 : {released_upper[23:0], lower_difference[7:0]};
 
   always_comb begin
     next_limit = limit;

@@ -1474,8 +1474,9 @@ module fla_tb;
     endtask
 
     // After a core reset one chunk of pool 14 reaches the stack and all four lanes pop it, so the pool
-    // runs dry with pops of it still waiting. Pool 3 then has its one chunk spilled with a write
-    // response 1,200 cycles away, and each lane's pop of pool 3 waits on it. The lane's other pop
+    // runs dry with pops of it still waiting. Pool 3 then has one of its five chunks on chip spilled
+    // with a write response 1,200 cycles away, since a pool is spilled only above four, and once
+    // the lanes have popped the other four each lane's next pop of pool 3 waits on it. The lane's other pop
     // slot must keep pools 4 to 11 coming, and it is lost if a pop on the dry pool is never answered.
     // The empty answers to pool 14 do not show at the ports. check-cases runs this test on a stack that
     // never answers pool 14 empty, which must fail here, so the step is known to be reached.
@@ -1487,14 +1488,14 @@ module fla_tb;
       set_region(3, 32'h4000_0000 + 32'h0010_0000 * 3, 512);
       board.write_latency_min = 1200;
       board.write_latency_max = 1200;
-      free_chunks(3, 9);
+      free_chunks(3, 13);
       wait_idle(5000);
       cycles(100);
       free_chunks(14, 1);
       wait_idle(5000);
       cycles(100);
 
-      // 457 chunks on chip, so the stack is past its spill level and pool 3 is the only source
+      // 461 chunks on chip, so the stack is past its spill level and pool 3 is the only source
       spills = board.pool_spills[3];
       for (int pool = 4; pool < 12; pool++) free_chunks(pool, 65);
       deadline = board.cycle + 4000;
@@ -1504,12 +1505,13 @@ module fla_tb;
       end
       wait_idle(5000);
 
-      // Twelve stripes over pools 3 to 10 leave four pointers of pool 3, the fewest once the others
-      // are filled again, so its pop goes out and waits on the spill. Sixty-four more over pools 4 to
-      // 11 then keep the lane's other pop busy and far outlast two chunks a pool.
+      // Twenty stripes over pools 3 to 10 take one chunk of pool 3 from the chip on each lane and leave
+      // four pointers of it, the fewest once the others are filled again, so its next pop goes out and
+      // waits on the spill. Sixty-four more over pools 4 to 11 then keep the lane's other pop busy and
+      // far outlast two chunks a pool.
       for (int lane = 0; lane < LANES; lane++) begin
         board.longest_wait[lane] = 0;
-        for (int k = 0; k < 12; k++) board.push_stripe(lane, lane, 8, ~16'h07f8, 0);
+        for (int k = 0; k < 20; k++) board.push_stripe(lane, lane, 8, ~16'h07f8, 0);
         for (int k = 0; k < 64; k++) board.push_stripe(lane, lane, 8, ~16'h0ff0, 0);
       end
       wait_idle(5000);
