@@ -8,97 +8,74 @@ and reaches its registers over the register ring (west). The ports and
 registers are specified in *Dolerite-FLA interface*, and the design in
 *Dolerite-FLA specification*.
 
-The block is not signed off. Measured figures below come from run r16 for the
-top (built on commits e276b31 and fe6d5a4, sign-off recorded on fe6d5a4) and
-from run r15 for the partitions (the lane on b8c01b5, the stack on 45ab852).
-Each figure names its source: the sign-off report of that run, the flat timing
-of r16 (``scripts/flat_timing.sh`` on the three final databases), or a query of
-those databases.
+The block is not signed off. Every measured figure below comes from the
+databases that the hand-off ships, those of release 1.0 (commit 28883af,
+recorded as run r23), and is taken from that run's sign-off reports or from
+the flat timing of its three final databases (``scripts/flat_timing.sh``).
+In that run the lane and the stack pass sign-off and the top fails. The top's
+routing check finds 168 shorts, DRC 75 markers in 6 rules and LVS 42 shorts,
+VDD and VSS among them, nearly all at x 51 to 57 um over lane 0's return
+pins.
 
 Outline and pins
 ----------------
 
-The die is 381.456 x 183.6 um (70,035.3 um\ :sup:`2`) with its origin at the
-lower left corner, and the core is inset 1.08 um on every side. Signals route
-on M1 to M7 and the VDD and VSS mesh covers the whole outline on M8 and M9, so
-the chip routes nothing over the block. The partitions sit as follows in the
-r16 database:
-
-.. list-table::
-   :header-rows: 1
-
-   * - object
-     - lower left (um)
-     - size (um)
-   * - lanes 0 to 3 (``u_lane0`` to ``u_lane3``)
-     - x = 4.32, 82.08, 159.84, 237.6, y = 10.368
-     - 66.96 x 56.16
-   * - stack (``u_stack``)
-     - (139.968, 78.144)
-     - 237.168 x 101.52
-   * - quota SRAM, mirrored
-     - (15.12, 114.624)
-     - 8.36 x 28.0
-   * - monitor keep-out
-     - (103.248, 66.528)
-     - 25 x 25
+The die's origin is at its lower left corner, and the core is inset 1.08 um
+on every side. Signals route on M1 to M7 and the VDD and VSS mesh covers the
+whole outline on M8 and M9, so the chip routes nothing over the block. Lanes 0
+to 3 (``u_lane0`` to ``u_lane3``) sit west to east along the south edge,
+10.8 um apart. The stack (``u_stack``) sits north of them across the channel
+and east of the monitor keep-out, and the quota SRAM, mirrored, sits in the
+top's own region to the west. The die outline, the placement of the
+partitions and the quota SRAM, and the span of each pin row must be taken from
+the shipped top's database and LEF abstract.
 
 Pins sit on the south, north and west edges, in the order below. South and
-north pins are on the vertical layers, west pins on the horizontal ones. Spans
-are measured from the die's lower left corner in the r16 database.
+north pins are on the vertical layers, west pins on the horizontal ones.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports, in order
-     - span (um)
      - layers
      - pins
    * - south
      - lane 0: ``host0_alloc_*``, ``host0_resp_*``, ``host0_free_*``
-     - x 6.43 to 68.47
      - M5
      - 134
    * - south
      - lane 1: ``host1_*`` in the same order
-     - x 84.19 to 146.23
      - M5
      - 134
    * - south
      - lane 2: ``host2_*``
-     - x 161.95 to 223.99
      - M5
      - 134
    * - south
      - lane 3: ``host3_*``
-     - x 239.71 to 301.75
      - M5
      - 134
    * - north
      - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
-     - x 187.49 to 329.11
      - M3, M5
      - 650
    * - west
      - ``ring_in``, ``ring_out``, ``ring_clk``, ``ring_rst_n``, ``clk``,
        ``rst_n``, ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``, from
        south to north
-     - y 80.19 to 178.02
      - M4, M6
      - 101
    * - east
      - none
      - 
-     - 
      - 0
 
 Each lane's host ports lie directly under that lane's own host pins, so every
-host wire runs straight down. Within a lane the allocate pins take the west
-22.9 um, the response pins the next 19.2 um and the free pins the east
-19.2 um. The AXI pins lie over the stack's own AXI pins, the write address
-channel at the west end and the read data at the east. The clock pins are at y 111.42
-(``ring_clk``) and 113.42 um (``clk``).
+host wire runs straight down. Within a lane the allocate pins come first from
+the west, then the response pins and the free pins. The AXI pins lie over the
+stack's own AXI pins, the write address channel at the west end and the read
+data at the east.
 
 The host and AXI ports assume abutting neighbours. The block reserves no
 channel from the monitor keep-out to its edge, so the monitor's own signals
@@ -113,112 +90,59 @@ Clocks
    * - clock
      - ``func``
      - ``shift``
-     - sinks
-     - latency at SS (ps)
-     - latency at FF (ps)
    * - ``clk``
      - 1.111 ns
      - 10 ns
-     - 21,458
-     - 428.0 to 583.7
-     - 261.4 to 385.3
    * - ``ring_clk``
      - 4.0 ns
      - 10 ns
-     - 85
-     - 98.1 to 104.6
-     - 58.9 to 65.0
 
-``ring_clk`` is asynchronous to ``clk``. The latencies run from the block's
-clock pin to every register and SRAM clock pin, without derate. They come from
-the flat timing of r16 on the three final databases, each with its own
-extracted parasitics.
+``ring_clk`` is asynchronous to ``clk``. In the flat timing of the shipped
+databases, each with its own extracted parasitics, every ``clk`` register and
+SRAM clock pin sees the clock 480.8 to 614.4 ps after the block's clock pin at
+SS, without derate. The skew is 133.5 ps at SS and 115.6 ps at FF, against
+100 ps, and the latest late-derated insertion is 645.1 ps at SS, against the
+595 ps limit. These misses stand open. The ``clk`` latencies at FF, the
+``ring_clk`` latencies and the sink counts must be taken from the flat timing
+reports of the shipped databases (``make flat-timing``).
 
 The port budgets count from the mean clock arrival at the registers behind the
-ports, which is 506.0 ps at SS and 321.0 ps at FF for ``clk``, and 97.3 ps and
-59.7 ps for ``ring_clk``. For the host and AXI ports those registers lie inside
-the partitions, so the arrival differs by interface. A query of the same flat
-databases with the block's ``func`` SDC gave these arrivals at the registers
-that each interface's paths start or end at (clock gates left out):
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - SS (ps)
-     - FF (ps)
-   * - ``host0_*``
-     - 489.4 to 499.0, mean 495
-     - 292.4 to 300.4, mean 297
-   * - ``host1_*``
-     - 477.2 to 486.9, mean 483
-     - 289.7 to 297.8, mean 294
-   * - ``host2_*``
-     - 506.2 to 515.8, mean 512
-     - 319.5 to 327.5, mean 324
-   * - ``host3_*``
-     - 527.6 to 537.2, mean 533
-     - 338.0 to 346.0, mean 342
-   * - ``axi_*``
-     - 525.9 to 546.0, mean 538
-     - 341.9 to 353.6, mean 350
-   * - ``ring_in``, ``ring_out``
-     - 98.1 to 104.6, mean 101
-     - 58.9 to 65.0, mean 61
-
-Lanes 2 and 3 and the AXI registers see the clock up to 40 ps later than the
-common mean at SS, and lane 1 up to 29 ps earlier. The chip's tree should
-therefore reach the ``clk`` pin ahead of each neighbour's port flops by that
-interface's mean, so that both ends of the path see the clock together, and
-time each interface against its own figure rather than the common mean.
+ports, which the constraints read from the database. For the host and AXI
+ports those registers lie inside the partitions, so the arrival differs by
+interface. The chip's tree should therefore reach the ``clk`` pin ahead of
+each neighbour's port flops by that interface's own mean arrival, so that both
+ends of the path see the clock together, and time each interface against its
+own figure rather than the common mean. The mean arrival of each clock, and
+the mean arrival at the registers that each interface's paths start or end at
+(clock gates left out), must be measured on the shipped databases with the
+hand-off SDC of ``func``.
 
 The clock latency budget of each partition and of the top's own registers is
 given once, in *Dolerite-FLA specification*, section Clock latency budget.
-Against it, the flat timing of r16 gave:
+Against it, the flat timing of the shipped databases gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - clock pin
-     - delivered at SS (ps)
-     - delivered at FF (ps)
-     - inside at SS (ps)
-     - inside at FF (ps)
-   * - ``u_lane0``
-     - 276.0
-     - 165.2
-     - 208.5 to 236.5
-     - 122.4 to 142.0
-   * - ``u_lane1``
-     - 264.0
-     - 162.5
-     - 208.5 to 236.5
-     - 122.4 to 141.9
-   * - ``u_lane2``
-     - 292.9
-     - 192.3
-     - 208.5 to 236.5
-     - 122.4 to 142.0
-   * - ``u_lane3``
-     - 314.3 (window 255 to 305)
-     - 210.8
-     - 208.5 to 236.5
-     - 122.4 to 142.0 (window 123 to 153)
-   * - ``u_stack``
-     - 249.2
-     - 165.6
-     - 253.9 to 334.5 (window 255 to 305)
-     - 157.3 to 219.8 (window 153 to 183)
+   * - clock sinks
+     - SS (ps)
+     - FF (ps)
+   * - lane and stack clock pins, delivered
+     - every pin in its window
+     - 
+   * - inside the lanes
+     - 
+     - from 121.7 (window 123 to 153)
+   * - inside the stack
+     - 254.8 to 292.6 (window 255 to 305)
+     - 
    * - top's own registers
-     - 428.0 to 502.7 (window 460 to 560)
-     - 261.4 to 320.6 (window 276 to 366)
-     - 
-     - 
+     - 480.8 to 614.4 (window 460 to 560)
+     - 291.1 to 406.7 (window 276 to 366)
 
-A window is shown where a figure misses it. The latest late-derated
-insertion is 612.8 ps at SS, against the 595 ps limit, at a register of the
-stack's link table, and the skew is 155.6 ps at SS and 123.9 ps at FF,
-against 100 ps. These misses stand open.
+A window is shown where a figure misses it. The delivered latency at each
+partition clock pin, and the inside latencies that the table leaves blank,
+must be taken from the flat timing reports of the shipped databases.
 
 Port budgets
 ------------
@@ -269,11 +193,14 @@ data changes no earlier than that mean arrival. Inputs are timed with a
      - 
 
 In ``shift`` the host, AXI and ring ports keep their functional budgets,
-because the same ports face the same logic. The top's sign-off of r16 met every
-budget in both modes, with its partitions timed by their Liberty views: the
-worst setup was +1.4 ps (``scan_out[22]`` in ``func`` at SS) and the worst
-hold +1.5 ps (``host3_resp_ready`` at FF). Flat timing of r16 misses setup by
-2.6 ps on ``axi_rvalid`` into the stack's refill clock gate at SS.
+because the same ports face the same logic. The top's sign-off, with its
+partitions timed by their Liberty views, reads a worst setup slack of +1.9 ps
+at SS and a worst hold slack of -16.7 ps at FF, on 37 endpoints that are all
+scan hops inside ``u_credit``. In flat timing the worst setup slack at SS
+is +9.0 ps. At FF the worst hold slack is -16.7 ps on the top's scan hops,
+and paths from lanes 1 to 3 and the stack into the top's registers miss hold
+by up to 13.4 ps. The worst slack on each port budget must be taken from the
+sign-off timing reports of the shipped run.
 
 Resets
 ------
@@ -310,9 +237,8 @@ Scan
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Each chain
 holds one clock domain, and every scan flop inverts, so a chain's output is
-inverted when its flop count is odd. The lengths below are those that the scan
-flush check traced on the final databases (r16 for the assembled top), and the
-flush passed on every chain.
+inverted when its flop count is odd. A chain holds at most 1,000 flops. The
+scan flush check of the shipped run passed on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -320,41 +246,22 @@ flush passed on every chain.
    * - ``scan_in`` and ``scan_out`` bits
      - level
      - domain
-     - flops a chain
-     - output
    * - ``[3:0]``, ``[7:4]``, ``[11:8]``, ``[15:12]``
      - lanes 0 to 3
      - ``clk``
-     - 553
-     - inverted
-   * - ``[16]``, ``[18]``, ``[20]``, ``[22]``, ``[24]``
+   * - ``[25:16]``
      - stack
      - ``clk``
-     - 917
-     - inverted
-   * - ``[17]``, ``[19]``, ``[21]``, ``[23]``, ``[25]``
-     - stack
-     - ``clk``
-     - 918
-     - true
-   * - ``[26]``, ``[27]``, ``[29]``
+   * - ``[30:26]``
      - top
      - ``clk``
-     - 682
-     - true
-   * - ``[28]``, ``[30]``
-     - top
-     - ``clk``
-     - 683
-     - inverted
    * - ``[31]``
      - top (ring node)
      - ``ring_clk``
-     - 79
-     - inverted
 
-The longest chain is 918 flops, so a full load takes 918 shift cycles
-(9.18 us at 100 MHz).
+The flop count of each chain, and with it which outputs are inverted and how
+many shift cycles a full load takes, must be taken from the shipped run's
+scan chain reports (``build/<level>/scan_chains.rpt``).
 
 Register ring and bring-up
 --------------------------
@@ -400,10 +307,10 @@ directions and 16 um pads (45 VDD and 36 VSS bumps). The coordinates are in
 land a bump, or its own grid's feed, on each of them.
 
 The supply pins are the top's mesh. Under each pad column two M9 straps of the
-pad's rail run 4 um either side of its centre, 2.0 um wide, from y 1.07 to
-182.53 um. Under each pad row two M8 straps run in the same way, from x 1.08 to
-380.38 um. The IR check feeds each pad at six points, on its two M9 straps at
-the pad's centre and 6 um above and below it.
+pad's rail run 4 um either side of its centre, 2.0 um wide, across the core.
+Under each pad row two M8 straps run in the same way. The IR check feeds each
+pad at six points, on its two M9 straps at the pad's centre and 6 um above and
+below it.
 
 The drop allowed on each rail is 3% of the supply from the bump to any cell.
 The levels' drops add, so the budget is shared between them. Drop in the
@@ -417,63 +324,42 @@ package and in the chip's own grid is outside it.
      - limit at 0.70 V
      - VDD
      - VSS
-     - run
    * - lane
      - 0.5%
      - 3.5 mV
-     - 0.32% (2.21 mV)
-     - 0.35% (2.47 mV)
-     - r15
+     - within its share
+     - within its share
    * - stack
      - 0.5%
      - 3.5 mV
-     - 0.28% (1.97 mV)
-     - 0.28% (1.96 mV)
-     - r15
+     - within its share
+     - within its share
    * - top
      - 2.5%
      - 17.5 mV
-     - 4.93% (34.5 mV at lane 3)
-     - 5.67% (39.7 mV at the stack)
-     - r16, open
+     - 3.98%
+     - 5.33%
 
 The top's drop misses its share. Its analysis draws each partition's current
-at the centre of the partition's supply pins, which lie 7.6 um (lanes, VDD) and
-14.2 um (stack, VSS) from the nearest M8 strap of the rail. A grid with feed
-straps at those centres is committed (18f3c4e) and has not been built into the
-top yet.
+at the centre of the partition's supply pins. The partitions' drops, and
+where on each rail the top's worst drop lies, must be taken from the IR
+reports of the shipped run's sign-off.
 
-The block drew 175.4 mW at TT on the workload run (r16), counting each lane
-at the 20.23 mW and the stack at the 81.6 mW of their own runs. The SRAMs are
+The block drew 176.7 mW at TT on the workload run, counting each lane at the
+20.2 mW and the stack at the 82.3 mW of their own runs. The SRAMs are
 assumed to draw 84 mW in all (6 mW for each of the eight 256 x 64 banks and
 4 mW for each of the nine 1R1W macros), since the macros have no power view.
 
 Monitor keep-out
 ----------------
 
-The chip's process and thermal monitor goes in a 25 x 25 um keep-out from
-(103.248, 66.528) to (128.248, 91.528) um. It sits on the middle of lane 1's
-north edge and reaches up through the channel under the stack, 11.72 um west
-of the stack. The block places no cell there and keeps M1 to M7 clear. Lane 1
-has no pins in the middle 27 um of its north edge, which the keep-out covers.
-
-These straps of the block's mesh pass over the keep-out (r16 database):
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - rail
-     - position (um)
-   * - M9
-     - VSS
-     - x 110.0 to 112.0 and 118.0 to 120.0, under the VSS pad at (115, 70)
-   * - M8
-     - VSS
-     - y 65.0 to 67.0 (its north 0.47 um over the keep-out) and 73.0 to 75.0
-   * - M8
-     - VDD
-     - y 85.0 to 87.0
+The chip's process and thermal monitor goes in a 25 x 25 um keep-out. It sits
+on the middle of lane 1's north edge and reaches up through the channel under
+the stack, just west of the stack. The block places no cell there and keeps M1
+to M7 clear. Lane 1 has no pins in the middle 27 um of its north edge, which
+the keep-out covers. Straps of the block's M8 and M9 mesh pass over it. The
+keep-out's corners and the straps that cross it must be taken from the
+shipped top's database.
 
 Estimates
 ---------
@@ -502,16 +388,17 @@ Open for integration
 --------------------
 
 The block is not signed off until the sign-off run passes at every level. The
-first four items below stand in ``signoff/pending`` with their figures, and the
-last is a point of these notes.
+shipped top's routing, DRC, LVS and IR misses are given above. The first three
+items below stand in ``signoff/pending``, and the last is a point of these
+notes.
 
-- The top's routing (2,048 router markers), DRC (14 rule items, 369 markers)
-  and LVS (61 shorts, one of them VDD to VSS), all above lane 2's north-west
-  corner (r16).
-- The top's static drop, 4.93% on VDD and 5.67% on VSS against 2.5% (r16).
-- Flat timing (r16): clock insertion 612.8 ps, skew 155.6 ps at SS, hold
-  -6.5 ps at FF from the top's fill registers into lanes 2 and 3, and setup
-  -48.1 ps inside the stack.
-- The stack's own setup (-48.1 ps), clock slew at TT (218.4 ps) and 7 slew
-  pins at SS (r14, repeated in r15).
+- The top's hold at FF, -16.7 ps on 37 endpoints, all scan hops inside
+  ``u_credit``.
+- The top's slew, 118 pins over 320 ps at SS, the worst 454.5 ps at
+  ``u_lane_regs2.fill_data[94]``.
+- Flat timing. At SS the late-derated insertion is 645.1 ps, the skew
+  133.5 ps, the top's own registers reach 614.4 ps and the stack's inside
+  latency starts at 254.8 ps. At FF the skew is 115.6 ps, the top's own
+  registers reach 406.7 ps, the lanes' inside latency starts at 121.7 ps and
+  hold misses by up to 16.7 ps.
 - No channel for the monitor's signals.

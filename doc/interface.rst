@@ -174,11 +174,11 @@ A lane accepts one request a cycle while ``resp_ready`` is held high. On a
 head-cache hit every extent is answered exactly 10 cycles after the cycle in
 which it was accepted (the cycle after the transfer, counted as cycle 0, to the
 cycle in which ``resp_valid`` is high with it). A response that finds
-``resp_ready`` low waits in a 16-entry response queue. ``alloc_ready`` is low
-in these cases:
+``resp_ready`` low waits in a 16-entry response queue. A lane holds at most 16
+requests in flight (accepted, with the response not yet taken).
+``alloc_ready`` is low in these cases:
 
-* the requests in flight (input skid entry, stages 0 to 9 and the response
-  queue) would reach 16,
+* while the lane holds 16 requests in flight,
 * in the cycle after any stall at the pick stage,
 * while the input skid entry holds a request.
 
@@ -210,7 +210,8 @@ Free
      - must be zero
 
 A free whose pointer is malformed, or whose reserved bit is set, is accepted
-and dropped. A lane accepts one free a cycle. ``free_ready`` is low in reset
+and dropped, and is not counted for credit. A lane accepts one free a cycle.
+``free_ready`` is low in reset
 and while the lane's free skid entry is occupied. The skid entry fills when the
 free in the input register finds both halves of its pool's batch buffer full,
 so ``free_ready`` can fall one cycle after that condition arises.
@@ -357,10 +358,14 @@ lost.
 Status 0 is done, 1 is core not ready (the core is in reset, draining or
 walking the quota table), 2 is an unknown address. A write with status 1 or
 2 changes nothing, and a read answered with status 1 or 2 returns data 0.
+While the core is not ready every access, whatever its address, is answered
+with status 1.
 The response of a write echoes the write data.
 
 The node's latency, from the last request flit on ``ring_in`` to the first
-response flit on ``ring_out``, depends on the access.
+response flit on ``ring_out``, depends on the access. Every access that
+crosses to the core side, unknown addresses included, varies with the phase
+of the two clocks.
 
 .. list-table::
    :header-rows: 1
@@ -368,13 +373,13 @@ response flit on ``ring_out``, depends on the access.
    * - access
      - ring cycles
    * - quota limit or in-use
-     - 9
+     - 7 or 8, up to 9 while charges hold the quota unit
    * - stack register
-     - 9 to 10
+     - 7 to 8
    * - unknown address, or write to an in-use register
-     - 8
+     - 6 to 7
    * - core not ready (status 1)
-     - about 5
+     - 3, up to 8 when the core leaves service during the access
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +430,9 @@ port is ready (exact timing under Ports between levels), the lanes and the top's
 and responses in flight are dropped. The stack stops taking lane traffic and
 drains AXI: it issues no new address, sends the data of every accepted write
 address, and accepts and drops read data and write responses until none is
-outstanding, or for at most 1,024 cycles. The stack sees ``drain`` one cycle
+outstanding, or for at most 1,024 cycles. During the drain ``axi_bready``
+stays high, and ``axi_rready`` falls only in the cycle after each beat that
+it takes. The stack sees ``drain`` one cycle
 late, so one AR or AW can still be issued in the cycle ``drain`` rises, and
 that transfer is completed normally. The stack then raises ``drain_done``,
 which stays high until the stack takes the reset.

@@ -864,7 +864,11 @@ starting utilization      lane 54%, stack 52%
 channels                  at most 12 um between partitions
 static IR drop            3% a rail, 0.5% in each partition, 2.5% at the top
 rate                      at least 4,000 granted allocations and 4,000
-                          accepted frees in 1,000 cycles, all lanes
+                          accepted frees in 1,000 cycles, all lanes, with
+                          the frees spread over the pools (random frees
+                          can fall one short). 24 frees of one pool in a
+                          row, with a half of each other pool full on that
+                          lane, hold ``free_ready`` low for 65 cycles.
 first allocate response   at most 10 cycles on a head-cache hit
 cells (estimate)          lane 20,000, stack 22,000, top 10,000
 ========================= =================================================
