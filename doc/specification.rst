@@ -876,6 +876,14 @@ rate                      at least 4,000 granted allocations and 4,000
                           can fall one short). 24 frees of one pool in a
                           row, with a half of each other pool full on that
                           lane, hold ``free_ready`` low for 65 cycles.
+                          This holds while the stripes' pools have chunks
+                          on chip. While they draw on pools held in DRAM,
+                          refills and spills set the rate, because at most
+                          four one-beat reads and four spills are in
+                          flight. With reads of 2 to 40 cycles and writes
+                          of 20 to 120, the workload run's refill window
+                          gives about 1,000 allocations and 600 frees.
+                          The target is not met in that case.
 first allocate response   at most 10 cycles on a head-cache hit
 cells (estimate)          lane 20,000, stack 22,000, top 10,000
 ========================= =================================================
