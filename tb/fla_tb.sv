@@ -1195,6 +1195,168 @@ module fla_tb;
       account();
     endtask
 
+    // STRAY DRAM ANSWERS
+    // The AXI slave holds spill responses and refill data over a core reset, so its drain times out.
+    // They arrive once the host ports are ready again and every region reads 0, and they must be taken
+    // and dropped. +stray=okay or +stray=error gives their response.
+    task test_stray_read();
+      string response;
+      response = "";
+      void'($value$plusargs("stray=%s", response));
+      if (response != "okay" && response != "error") begin
+        board.fail($sformatf("stray_read needs +stray=okay or +stray=error, not '%s'", response));
+      end
+      set_regions(400);
+      board.write_latency_min = 2;
+      board.write_latency_max = 8;
+      fill_even(336);
+      wait_idle(20000);
+      wait_axi_quiet(20000);
+      board.write_latency_min = 20;
+      board.write_latency_max = 120;
+      stray_round(response == "error");
+    endtask
+
+    task stray_round(bit error_response);
+      int deadline;
+      int lane;
+      logic [31:0] free_before[$];
+      logic [31:0] errors;
+      logic [31:0] lost;
+      string kind;
+      kind = error_response ? "error" : "OKAY";
+
+      // a spill past the spill level, then refills as stripes draw the pools down
+      board.hold_reads = 1'b1;
+      board.hold_writes = 1'b1;
+      board.refill_error_percent = error_response ? 100 : 0;
+      board.spill_error_percent = error_response ? 100 : 0;
+      free_chunks(0, 8);
+      deadline = board.cycle + 4000;
+      while (board.model.spills_out() == 0) begin
+        if (board.cycle > deadline) board.fail("no spill with the stack past its spill level");
+        @(posedge clk);
+      end
+      deadline = board.cycle + 6000;
+      while (board.model.refills_out() < 2) begin
+        if (board.cycle > deadline) board.fail("two refills were never outstanding");
+        for (lane = 0; lane < LANES; lane++) begin
+          if (board.alloc_queue[lane].size() < 16) board.push_stripe(lane, 44 + lane, 10, '0, 0);
+        end
+        @(posedge clk);
+      end
+      $display("NOTE %s round: %0d spills and %0d refills held over the core reset", kind, board.model.spills_out(),
+               board.model.refills_out());
+
+      // core reset with nothing answered
+      foreach (board.model.free_set[pointer]) free_before.push_back(pointer);
+      core_reset(60);
+      wait_ports_open();
+      if (board.cycle < board.reset_fell + DRAIN_LIMIT) board.fail("host ports ready before the drain could time out");
+      if (board.axi_old_outstanding < 3) begin
+        board.fail($sformatf("only %0d AXI transfers held over the core reset", board.axi_old_outstanding));
+      end
+      wait_idle(2000);
+      board.close_open_stripes();
+      wait_idle(2000);
+      for (int pool = 0; pool < POOLS; pool++) begin
+        ring_expect(16'h0110 + 16'(pool), 0, '1, $sformatf("pool %0d region size after core reset", pool));
+      end
+
+      // held answers, with nothing outstanding
+      board.hold_reads = 1'b0;
+      board.hold_writes = 1'b0;
+      board.refill_error_percent = 0;
+      board.spill_error_percent = 0;
+      deadline = board.cycle + 1000;
+      while (board.axi_old_outstanding != 0) begin
+        if (board.cycle > deadline) begin
+          board.fail($sformatf("%0d AXI answers held over the core reset were not taken", board.axi_old_outstanding));
+        end
+        @(posedge clk);
+      end
+      cycles(100);
+      ring_read(16'h0140, errors);
+      ring_read(16'h0141, lost);
+      if (errors != 0 || lost != 0) begin
+        board.fail($sformatf("error status %0d and lost pointer count %0d after %s answers with nothing outstanding, expected 0 and 0",
+                             errors, lost, kind));
+      end
+      for (int pool = 0; pool < POOLS; pool++) begin
+        ring_expect(16'h0120 + 16'(pool), 0, '1, $sformatf("pool %0d chunks on chip before any free", pool));
+        ring_expect(16'h0130 + 16'(pool), 0, '1, $sformatf("pool %0d DRAM count before any free", pool));
+      end
+
+      // Two fresh chunks a pool are handed out again, so that a chunk taken from a stale read shows as a
+      // pointer that was never freed.
+      fill_even(16);
+      drain(45);
+
+      // Software frees again every extent that was free before the reset, those in DRAM too. A chunk
+      // taken from a stale read would now hold its pointers twice.
+      set_regions(400);
+      lane = 0;
+      foreach (free_before[i]) begin
+        if (!board.model.held.exists(free_before[i])) begin
+          board.push_free(lane, free_before[i], 0, 1'b1, 0);
+          lane = (lane + 1) % LANES;
+        end
+      end
+      refree_held();
+      wait_idle(20000);
+      account();
+    endtask
+
+    // IDLE DRAM
+    // Pools 1 to 15 hold the stack past its spill level and cannot spill, so pool 0 is the only source.
+    // Once the hosts stop, DRAM traffic must stop too.
+    task test_idle_dram();
+      logic [31:0] on_chip;
+      int total;
+      int spills;
+      int reads;
+      int writes;
+      int settling;
+      int window;
+      set_region(0, 32'h4000_0000, 5000);
+      for (int pool = 1; pool < POOLS; pool++) free_chunks(pool, 38);
+      wait_idle(5000);
+      cycles(200);
+      total = 0;
+      for (int pool = 1; pool < POOLS; pool++) begin
+        ring_read(16'h0120 + 16'(pool), on_chip);
+        total += int'(on_chip);
+      end
+      if (total <= SLOTS - 64) begin
+        board.fail($sformatf("pools 1 to 15 hold %0d chunks on chip, so the stack is not past its spill level", total));
+      end
+
+      spills = board.pool_spills[0];
+      free_chunks(0, 20);
+      wait_idle(5000);
+      if (board.pool_spills[0] == spills) board.fail("pool 0 was not spilled with the stack past its spill level");
+
+      // Pool 0 has 20 chunks in all. While spills and refills cannot feed each other, at most 20 spills
+      // and 4 refills follow the last free, and they run one after another because a pool has one spill
+      // awaiting its write response at a time. 32 cycles cover each transfer's pop, bank read and port
+      // registers.
+      settling = 20 * (board.write_latency_max + 32) + 4 * (board.read_latency_max + 32);
+      window = 4000;
+      reads = board.refill_addresses;
+      writes = board.spill_addresses;
+      cycles(settling);
+      $display("NOTE %0d spills and %0d refills in %0d cycles after the hosts stopped",
+               board.spill_addresses - writes, board.refill_addresses - reads, settling);
+      reads = board.refill_addresses;
+      writes = board.spill_addresses;
+      cycles(window);
+      if (board.spill_addresses != writes || board.refill_addresses != reads) begin
+        board.fail($sformatf("%0d spills and %0d refills in a window of %0d cycles from %0d cycles after the hosts stopped",
+                             board.spill_addresses - writes, board.refill_addresses - reads, window, settling));
+      end
+      account(1'b0);
+    endtask
+
     // RING RESET
     task test_ring_reset();
       logic [31:0] known;
@@ -1757,6 +1919,8 @@ module fla_tb;
       "dram": tests.test_dram();
       "axi_errors": tests.test_axi_errors();
       "core_reset": tests.test_core_reset();
+      "stray_read": tests.test_stray_read();
+      "idle_dram": tests.test_idle_dram();
       "ring_reset": tests.test_ring_reset();
       "merge": tests.test_merge();
       "headcache": tests.test_headcache();

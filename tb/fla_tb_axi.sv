@@ -40,6 +40,8 @@ module fla_tb_axi (
     int          due;
     logic [1:0]  response;
     int          epoch;
+    bit          held;                  // read while hold_reads was set
+    logic [255:0] data;                 // image at the read address, for a held read
   } transfer_t;
 
   transfer_t   write_addresses[$];
@@ -150,6 +152,8 @@ module fla_tb_axi (
         item.epoch = board.epoch;
         item.due = 0;
         item.response = OKAY;
+        item.held = 1'b0;
+        item.data = '0;
         pool = board.model.region_of(awaddr);
         // The source is chosen from pool counts a few cycles old, so the address of another pool may
         // still rise up to 8 cycles after the largest pool's write response, but only if that other pool
@@ -219,6 +223,8 @@ module fla_tb_axi (
         board.axi_outstanding++;
         item.address = araddr;
         item.epoch = board.epoch;
+        item.held = board.hold_reads;
+        item.data = board.model.image.exists(araddr) ? board.model.image[araddr] : '0;
         item.due = board.cycle + board.random.range(board.read_latency_min, board.read_latency_max);
         if (item.due <= last_read_due) item.due = last_read_due + 1;
         last_read_due = item.due;
@@ -249,20 +255,23 @@ module fla_tb_axi (
       arready <= board.random.percent(board.ar_ready_percent);
       if (bvalid && !bready && write_answers.size() > 0) begin
         bvalid <= 1'b1;
-      end else if (write_answers.size() > 0 && write_answers[0].due <= board.cycle + 1) begin
+      end else if (!board.hold_writes && write_answers.size() > 0 && write_answers[0].due <= board.cycle + 1) begin
         bvalid <= 1'b1;
         bresp <= write_answers[0].response;
       end else begin
         bvalid <= 1'b0;
         bresp <= 2'(board.random.next());
       end
-      // Read data is taken from the image when first shown, after every write accepted so far.
+      // Read data is taken from the image when first shown, after every write accepted so far. A held
+      // read keeps the data of its address, since a core reset clears the image.
       if (rvalid && !rready && read_answers.size() > 0) begin
         rvalid <= 1'b1;
-      end else if (read_answers.size() > 0 && read_answers[0].due <= board.cycle + 1) begin
+      end else if (!board.hold_reads && read_answers.size() > 0 && read_answers[0].due <= board.cycle + 1) begin
         rvalid <= 1'b1;
         rresp <= read_answers[0].response;
-        if (read_answers[0].response == OKAY && board.model.image.exists(read_answers[0].address)) begin
+        if (read_answers[0].response == OKAY && read_answers[0].held) begin
+          rdata <= read_answers[0].data;
+        end else if (read_answers[0].response == OKAY && board.model.image.exists(read_answers[0].address)) begin
           rdata <= board.model.image[read_answers[0].address];
         end else begin
           rdata <= {8{board.random.next()}};

@@ -120,6 +120,8 @@ package fla_tb_pkg;
     int refill_addresses;
     int pool_spills[POOLS];
     int largest_pool;                   // pool that must be spilled whenever it is free to, or -1
+    bit hold_reads;                     // no read data is shown while set
+    bit hold_writes;                    // no write response is shown while set
 
     // ring master
     fla_ring_access ring_queue[$];
@@ -173,6 +175,8 @@ package fla_tb_pkg;
       spill_addresses = 0;
       refill_addresses = 0;
       largest_pool = -1;
+      hold_reads = 0;
+      hold_writes = 0;
       ring_busy = 0;
       waits = 0;
       progress = 0;
