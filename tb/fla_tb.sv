@@ -352,12 +352,12 @@ module fla_tb;
     endtask
 
     // POOLS AND TRAFFIC
-    task wait_idle(int limit);
+    task wait_idle(int limit, int stall = STALL_LIMIT, string what = "host traffic");
       int deadline;
       deadline = board.cycle + limit;
       board.progress = board.cycle;
       while (!board.hosts_idle()) begin
-        if (board.cycle > deadline || board.cycle > board.progress + STALL_LIMIT) begin
+        if (board.cycle > deadline || board.cycle > board.progress + stall) begin
           string lanes;
           lanes = "";
           for (int lane = 0; lane < LANES; lane++) begin
@@ -378,7 +378,7 @@ module fla_tb;
               end
             end
           end
-          board.fail($sformatf("host traffic stalled for %0d cycles (%s)", board.cycle - board.progress, lanes));
+          board.fail($sformatf("%s stalled for %0d cycles (%s)", what, board.cycle - board.progress, lanes));
         end
         @(posedge clk);
       end
@@ -773,6 +773,182 @@ module fla_tb;
       end
 
       drain(12);
+      account();
+    endtask
+
+    // CREDIT BACKLOG
+    // Pointers granted to one tenant since the grant queues were last cleared, in grant order
+    function void granted_to(int tenant, output logic [31:0] pointers[$]);
+      pointers.delete();
+      foreach (board.granted_order[k]) begin
+        if (board.granted_tenant[k] == tenant) pointers.push_back(board.granted_order[k]);
+      end
+    endfunction
+
+    // Tenants 0 to 47 take 16 extents each and free 15 of them charged, so that each count stands at
+    // 15. The sixteenth pointer of each tenant is left in last.
+    task counts_at_fifteen(logic [15:0] excluded, output logic [31:0] last[$]);
+      logic [31:0] pointers[$];
+      board.granted_order.delete();
+      board.granted_tenant.delete();
+      for (int tenant = 0; tenant < 48; tenant++) begin
+        for (int k = 0; k < 2; k++) board.push_stripe(tenant % LANES, tenant, 8, excluded, 0);
+      end
+      wait_idle(5000);
+      last.delete();
+      for (int tenant = 0; tenant < 48; tenant++) begin
+        granted_to(tenant, pointers);
+        if (pointers.size() != 16) board.fail($sformatf("tenant %0d was granted %0d extents, not 16", tenant, pointers.size()));
+        for (int k = 0; k < 15; k++) board.push_free(k % LANES, pointers[k], tenant, 1'b0, 0);
+        last.push_back(pointers[15]);
+      end
+      settle();
+    endtask
+
+    // Charged frees from cycle when, four a cycle, with the wraps of tenants 0 to 47 ahead of the
+    // given pointers of one tenant. The backlog depends on that rate, so a slower run fails.
+    task wraps_at_full_rate(logic [31:0] last[$], int tenant, logic [31:0] pointers[$], int when);
+      int cycles_needed;
+      int deadline;
+      foreach (last[k]) board.push_free(k % LANES, last[k], k, 1'b0, when);
+      foreach (pointers[k]) board.push_free(k % LANES, pointers[k], tenant, 1'b0, when);
+      cycles_needed = (last.size() + pointers.size() + LANES - 1) / LANES;
+      deadline = when + 2000;
+      while (frees_waiting()) begin
+        if (board.cycle > deadline) board.fail("charged frees not taken within 2,000 cycles");
+        @(posedge clk);
+      end
+      $display("NOTE %0d charged frees taken in %0d cycles", last.size() + pointers.size(), board.cycle - when);
+      if (board.cycle - when > cycles_needed + 1) begin
+        board.fail($sformatf("%0d charged frees took %0d cycles, not %0d at four a cycle, so the credit backlog was not built",
+                             last.size() + pointers.size(), board.cycle - when, cycles_needed));
+      end
+    endtask
+
+    function bit frees_waiting();
+      for (int lane = 0; lane < LANES; lane++) if (board.free_queue[lane].size() > 0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Tenant 63 wraps 20 times in 80 cycles right behind single wraps of 48 other tenants, so its
+    // credits wait while the others are served one every other cycle.
+    task test_credit_backlog();
+      logic [31:0] last[$];
+      logic [31:0] pointers[$];
+      fill_even(160);
+      wait_idle(5000);
+      cycles(300);
+      counts_at_fifteen('0, last);
+      board.granted_order.delete();
+      board.granted_tenant.delete();
+      for (int k = 0; k < 21; k++) board.push_stripe(k % LANES, 63, 16, '0, 0);
+      wait_idle(5000);
+      granted_to(63, pointers);
+      if (pointers.size() != 336) board.fail($sformatf("tenant 63 was granted %0d extents, not 336", pointers.size()));
+      settle();
+
+      pointers = pointers[0:319];
+      wraps_at_full_rate(last, 63, pointers, board.cycle + 20);
+      wait_idle(2000);
+      cycles(300);
+      ring_expect(16'h0040 + 16'd63, 16, '1, "tenant 63 in-use after 336 charged and 320 freed behind 48 other tenants' wraps");
+      expect_in_use(63, 16, "tenant 63 credited behind a backlog");
+      refund_storm();
+    endtask
+
+    // REFUND STORM
+    // After a core reset each lane's stripes draw on pools 0 to 6, which stay plentiful, and on one
+    // pool of its own (12 + lane) that reaches the stack a chunk at a time from that lane's frees, a
+    // little slower than the stripes use it. The other lanes hold 16 pointers of that pool and never
+    // pop it. A stripe counted while the stripe ahead has still to take the lane's last pointer of its
+    // own pool finds none at pick and ends in a refund. Meanwhile tenants 0 to 47 wrap once and tenant
+    // 62 frees at four a cycle.
+    localparam logic [15:0] SHARED_POOLS = 16'h00ff;     // pools of the backlog tenants and tenant 62
+
+    function logic [15:0] storm_excluded(int lane);
+      return ~(16'h007f | (16'h0001 << (12 + lane)));
+    endfunction
+
+    task refund_storm();
+      int counts[POOLS];
+      logic [31:0] last[$];
+      logic [31:0] held[$];
+      logic [31:0] stream[$];
+      int when;
+      int mark[LANES];
+      int refunded[LANES];
+      longint in_use;
+      core_reset(60);
+      ports_reopened();
+      for (int pool = 12; pool < POOLS; pool++) free_chunks(pool, 8);
+      wait_idle(5000);
+      cycles(200);
+      for (int pool = 0; pool < POOLS; pool++) counts[pool] = SHARED_POOLS[pool] ? 368 : 0;
+      fill(counts, 0);
+      wait_idle(5000);
+      cycles(200);
+      counts_at_fifteen(~SHARED_POOLS, last);
+      board.granted_order.delete();
+      board.granted_tenant.delete();
+      for (int k = 0; k < 264; k++) board.push_stripe(k % LANES, 62, 8, ~SHARED_POOLS, 0);
+      wait_idle(5000);
+      granted_to(62, held);
+      if (held.size() != 2112) board.fail($sformatf("tenant 62 was granted %0d extents, not 2112", held.size()));
+      for (int pool = 0; pool < POOLS; pool++) counts[pool] = (pool < 7) ? 192 : 0;
+      fill(counts, 0);
+
+      // each lane uses up its own pool
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = 0; k < 17; k++) board.push_stripe(lane, 56 + lane, 8, storm_excluded(lane), 0);
+      end
+      wait_idle(5000);
+      cycles(200);
+      settle();
+
+      // Free k goes to lane k % 4, and every twelfth free of a lane is a fresh pointer of its own pool.
+      for (int k = 0; k < 2048; k++) begin
+        if ((k / LANES) % 12 == 11) begin
+          stream.push_back(board.fresh_pointer(12 + k % LANES));
+        end else begin
+          stream.push_back(held.pop_front());
+        end
+      end
+      in_use = 2112 - 16 * (2048 / 16);
+
+      // storm while the wraps arrive
+      when = board.cycle + 40;
+      for (int lane = 0; lane < LANES; lane++) mark[lane] = board.status_log[lane].size();
+      fork
+        wraps_at_full_rate(last, 62, stream, when);
+        while (board.cycle < when + 8 || frees_waiting()) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (board.alloc_queue[lane].size() < 16) board.push_stripe(lane, 56 + lane, 8, storm_excluded(lane), when - 24);
+          end
+          @(posedge clk);
+        end
+      join
+      wait_idle(5000);
+
+      // count the stripes with both granted extents and extents with no eligible pool
+      for (int lane = 0; lane < LANES; lane++) begin
+        refunded[lane] = 0;
+        for (int k = mark[lane]; k + 8 <= board.status_log[lane].size(); k += 8) begin
+          if (statuses_of(lane, k, 8, int'(STATUS_GRANTED)) > 0 && statuses_of(lane, k, 8, int'(STATUS_NO_POOL)) > 0) begin
+            refunded[lane]++;
+          end
+        end
+      end
+      $display("NOTE refunds on lanes 0 to 3 while tenant 62 freed: %0d %0d %0d %0d", refunded[0], refunded[1],
+               refunded[2], refunded[3]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (refunded[lane] < 2) begin
+          board.fail($sformatf("lane %0d sent %0d refunds while tenant 62 freed, so the storm was not reached", lane,
+                               refunded[lane]));
+        end
+      end
+      cycles(300);
+      ring_expect(16'h0040 + 16'd62, 32'(in_use), '1, "tenant 62 in-use after 2,112 charged and 2,048 freed through a refund storm");
+      expect_in_use(62, in_use, "tenant 62 credited through a refund storm");
       account();
     endtask
 
@@ -1359,6 +1535,69 @@ module fla_tb;
       account(1'b0);
     endtask
 
+    // FULL CHIP
+    // Only pools 0 and 1 have DRAM regions. Pools 8 to 15 fill the chip until their frees back up, and
+    // pools 0 and 1 are then only in DRAM, behind reads of 500 to 700 cycles. The first stripes leave
+    // each lane's two pops pending on pools 0 and 1, and the stripes over pools 8 to 15 that follow
+    // must still be answered. Whether lane chunks take the last free slots ahead of a refill depends
+    // on the AXI slave's timing, so the bench list names seeds at which they do.
+    task test_full_chip();
+      logic [31:0] on_chip;
+      int backed_up;
+      board.read_latency_min = 2;
+      board.read_latency_max = 8;
+      board.write_latency_min = 2;
+      board.write_latency_max = 8;
+      set_region(0, 32'h4000_0000, 5000);
+      set_region(1, 32'h4010_0000, 5000);
+
+      // every head cache takes 16 pointers of every pool
+      for (int pool = 0; pool < POOLS; pool++) free_chunks(pool, 8);
+      wait_idle(5000);
+      cycles(200);
+      for (int pool = 0; pool < POOLS; pool++) begin
+        ring_read(16'h0120 + 16'(pool), on_chip);
+        if (on_chip != 0) begin
+          board.fail($sformatf("pool %0d keeps %0d chunks on chip after 8 were freed, so the head caches were not filled",
+                               pool, on_chip));
+        end
+      end
+
+      // 440 chunks on chip, then pools 0 and 1 spilled as they arrive
+      for (int pool = 8; pool < POOLS; pool++) free_chunks(pool, 55);
+      wait_idle(5000);
+      free_chunks(0, 30);
+      free_chunks(1, 30);
+      wait_idle(5000);
+      wait_axi_quiet(5000);
+      if (board.model.dram_count[0] == 0 || board.model.dram_count[1] == 0) begin
+        board.fail("pools 0 and 1 were not spilled, so the case was not reached");
+      end
+
+      // the chip fills and these frees back up
+      for (int pool = 8; pool < POOLS; pool++) free_chunks(pool, 20);
+      cycles(1000);
+      backed_up = 0;
+      for (int lane = 0; lane < LANES; lane++) backed_up += board.free_queue[lane].size();
+      if (backed_up == 0) board.fail("the chip took every free of pools 8 to 15, so it never filled");
+      $display("NOTE %0d frees backed up, %0d and %0d chunks of pools 0 and 1 in DRAM", backed_up,
+               board.model.dram_count[0], board.model.dram_count[1]);
+
+      // Reads of up to 700 cycles can queue four deep, so only a far longer quiet spell is a hang.
+      board.read_latency_min = 500;
+      board.read_latency_max = 700;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = 0; k < 16; k++) board.push_stripe(lane, lane, 8, 16'hfe80, 0);
+        for (int k = 0; k < 40; k++) board.push_stripe(lane, lane, 8, 16'h00ff, 0);
+      end
+      wait_idle(40000, 4000, "full chip with room in the DRAM regions of pools 0 and 1: host traffic");
+
+      board.read_latency_min = 2;
+      board.read_latency_max = 8;
+      settle();
+      account(1'b0);
+    endtask
+
     // HEAD CACHE
     task test_headcache();
       int mark;
@@ -1754,11 +1993,13 @@ module fla_tb;
     case (test)
       "workload": tests.test_workload();
       "quota": tests.test_quota();
+      "credit_backlog": tests.test_credit_backlog();
       "dram": tests.test_dram();
       "axi_errors": tests.test_axi_errors();
       "core_reset": tests.test_core_reset();
       "ring_reset": tests.test_ring_reset();
       "merge": tests.test_merge();
+      "full_chip": tests.test_full_chip();
       "headcache": tests.test_headcache();
       "malformed": tests.test_malformed();
       "random": tests.test_random();
