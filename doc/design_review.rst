@@ -4,12 +4,14 @@ Dolerite-FLA design review
 The table lists the findings of the plan's two reviews, each with the failing
 case worked through the plan. Rows R1 to R14 come from the first review and S1
 to S6 from the second. Row B1 was found by the ``dram`` bench run. Row C1
-comes from the review of a later change to the top's return path.
+comes from the review of a later change to the top's return path. Rows D1 to
+D4 are faults found at the block's ports after layout, each with input that
+the interface allows.
 *Dolerite-FLA specification* holds each fix.
 
 The last column names the testbench run (``+test=NAME``) or flow run that
-shows each fix holds. Every bench run has been made on the RTL, and all eleven
-pass with the fix for B1 in place. The physical rows stay open until their
+shows each fix holds. Every bench run in the design file has been made on the RTL,
+and all seventeen pass. The D rows' runs fail on the RTL before their fixes. The physical rows stay open until their
 flow runs are made at every level.
 
 .. list-table::
@@ -217,6 +219,50 @@ flow runs are made at every level.
      - Equivalence of the arbiter against the four-way version, ``merge``,
        ``workload`` and ``random``, the floorplan stage's chain check, and
        the nets across the channel with global route overflow (r22)
+
+   * - D1
+     - After a core reset whose drain timed out, the slave delivers two read
+       beats that it held over the reset. The stack takes them as refills: with
+       OKAY a chunk read before the reset is pushed onto its pool, and its
+       pointers are handed out a second time once software frees every free
+       extent again; with an error response error bit 1 is set and 16 pointers
+       are counted lost.
+     - serious
+     - The refill entry, its pool and the read queue load only on a beat of a
+       read in flight. Other beats are accepted and dropped. The write
+       response path was already gated by the spill entry awaiting it.
+     - ``stray_read +stray=okay``, ``stray_read +stray=error``
+   * - D2
+     - Tenants 0 to 47 each stand at 15 freed extents and wrap in the same 12
+       cycles, then tenant 63 wraps 20 times while it waits behind them. Its
+       4-bit pending field carries out at the 16th wrap, and 256 extents stay
+       charged for good. A refund storm could also take every quota cycle that
+       charges leave, so no pending field of fixed width was enough.
+     - serious
+     - Refunds are added to what their tenant is owed in the credit counters,
+       and one release takes a tenant's credits and refunds together. A
+       release waits at most 320 cycles, and the 12-bit owed amount holds what
+       a tenant can be owed in that time.
+     - ``credit_backlog`` (also every tenant freeing on every lane)
+   * - D3
+     - Pools 8 to 15 have size 0 and fill the chip. The lanes' pops wait on
+       pools 0 and 1, whose chunks are all in DRAM, a refill of pool 0 waits
+       for a free slot, and lane chunks have taken every slot. No pop, spill or
+       refill can move, and no lane answers again.
+     - serious
+     - Each refill in flight keeps a free slot from its read's issue, and
+       while a pool has chunks in DRAM lane chunks leave one more, which only
+       a refill for a waiting lane may take. Such a refill can always be
+       issued and land, and its pop frees a slot.
+     - ``full_chip``, ``merge`` (every slot used without chunks in DRAM)
+   * - D4
+     - With the host idle, pool 0 (the only pool with a region) is spilled as
+       its chunks arrive, refilled below four on chip and spilled again,
+       about 120 times each in 3,000 cycles, without end.
+     - moderate
+     - A pool is spilled only above four chunks on chip, so a spill never calls
+       for a refill and a refill never makes its pool spillable.
+     - ``idle_dram``, ``headcache`` (a spill in flight with pops waiting on it)
 
 Work that changes the architecture later gets the same review, and its rows
 are added here.

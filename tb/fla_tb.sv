@@ -854,6 +854,30 @@ module fla_tb;
       ring_expect(16'h0040 + 16'd63, 16, '1, "tenant 63 in-use after 336 charged and 320 freed behind 48 other tenants' wraps");
       expect_in_use(63, 16, "tenant 63 credited behind a backlog");
       refund_storm();
+      every_lane_credits();
+    endtask
+
+    // EVERY TENANT ON EVERY LANE
+    // Each tenant is charged 64 extents and frees them, 16 on each lane, so that a free of any tenant
+    // that one lane's count misses leaves that tenant 16 short of its fourth credit.
+    task every_lane_credits();
+      logic [31:0] pointers[$];
+      core_reset(60);
+      ports_reopened();
+      fill_even(64);
+      wait_idle(5000);
+      cycles(300);
+      for (int tenant = 0; tenant < TENANTS; tenant++) begin
+        board.granted_order.delete();
+        board.granted_tenant.delete();
+        for (int k = 0; k < 8; k++) board.push_stripe(k % LANES, tenant, 8, '0, 0);
+        wait_idle(5000);
+        granted_to(tenant, pointers);
+        if (pointers.size() != 64) board.fail($sformatf("tenant %0d was granted %0d extents, not 64", tenant, pointers.size()));
+        foreach (pointers[k]) board.push_free(k % LANES, pointers[k], tenant, 1'b0, 0);
+      end
+      settle();
+      account();
     endtask
 
     // REFUND STORM
