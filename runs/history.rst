@@ -411,3 +411,20 @@ Known weaknesses
   at the ECO, judged on estimated and extracted wires, and the ECO keeps
   the clock wires only where its changes leave a net's pins alone.
 
+- The full-chip hang of ``full_chip`` needs the last free slots to go to
+  lane chunks rather than a refill, which depends on the AXI slave's random
+  latency. On the RTL before the fix, 4 of seeds 1 to 40 hung (2, 5, 35 and
+  40), so the bench runs seeds 2 and 35. With the fix, seeds 1, 2, 5, 35 and
+  40 were run and pass.
+- The bench's refund storm (``credit_backlog``) reaches about four refunds a
+  lane in 524 cycles, far below a stripe refunded on every lane every 8
+  cycles. The 320-cycle bound on a release's wait and the 12-bit owed
+  amount rest on the reasoning in *Dolerite-FLA interface*, Quota, and no
+  run shows the bound; the reference model allows that wait.
+- While any pool has chunks in DRAM, lane chunks leave one free slot that no
+  refill in flight keeps, so the stack then holds at most 511 chunks from
+  the lanes. Without chunks in DRAM every slot is used (``merge``).
+- A write response or read beat held over a core reset and delivered while a
+  new transfer of the same channel is in flight pairs with that transfer, as
+  the specification's weaknesses say; ``stray_read`` delivers them with
+  nothing in flight.
