@@ -333,8 +333,11 @@ the host is idle.
 Each refill in flight, from its read's issue until its chunk is pushed or
 dropped, keeps a free slot. A read is issued only while at least two free
 slots are not kept, or one for a pool that a lane waits on with no chunk on
-chip. A lane chunk that takes slots leaves at least one free slot that is not
-kept, so a refill that a waiting lane needs can always be issued and land.
+chip. While a pool has chunks in DRAM, a lane chunk that takes slots leaves at
+least two free slots that are not kept, so that one is left after a read
+issued in the same cycle and a refill that a waiting lane needs can always be
+issued and land. Without chunks in DRAM no refill can be needed, and lane
+chunks may take every slot that no refill keeps.
 
 Register ring
 -------------

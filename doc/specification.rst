@@ -456,8 +456,8 @@ refills, and the addresses and region limits, are given in *Dolerite-FLA
 interface*, section DRAM port.
 
 Each refill in flight keeps a free slot from its read's issue until its chunk
-is pushed or dropped, and lane chunks leave one more (*Dolerite-FLA
-interface*, DRAM port). The slots are counted from the two groups' free counts
+is pushed or dropped, and while a pool has chunks in DRAM lane chunks leave
+two more (*Dolerite-FLA interface*, DRAM port). The slots are counted from the two groups' free counts
 less the refills in flight, in the cycle of use. If no other slot is free and
 no pool can spill, ``lane_ret_ready`` stays low until a pop frees a slot, and
 the lanes' free ports back up behind it. A refill for a waiting lane can still

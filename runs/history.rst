@@ -421,8 +421,8 @@ Known weaknesses
   cycles. The 320-cycle bound on a release's wait and the 12-bit owed
   amount rest on the reasoning in *Dolerite-FLA interface*, Quota, and no
   run shows the bound; the reference model allows that wait.
-- While any pool has chunks in DRAM, lane chunks leave one free slot that no
-  refill in flight keeps, so the stack then holds at most 511 chunks from
+- While any pool has chunks in DRAM, lane chunks leave two free slots that no
+  refill in flight keeps, so the stack then holds at most 510 chunks from
   the lanes. Without chunks in DRAM every slot is used (``merge``).
 - A write response or read beat held over a core reset and delivered while a
   new transfer of the same channel is in flight pairs with that transfer, as
