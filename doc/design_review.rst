@@ -251,8 +251,9 @@ flow runs are made at every level.
        refill can move, and no lane answers again.
      - serious
      - Each refill in flight keeps a free slot from its read's issue, and
-       while a pool has chunks in DRAM lane chunks leave one more, which only
-       a refill for a waiting lane may take. Such a refill can always be
+       while a pool has chunks in DRAM lane chunks leave two more, so that
+       one stays after a read issued in the same cycle, which only a refill
+       for a waiting lane may take. Such a refill can always be
        issued and land, and its pop frees a slot.
      - ``full_chip``, ``merge`` (every slot used without chunks in DRAM)
    * - D4
