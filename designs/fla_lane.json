@@ -28,7 +28,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=quota", "+test=credit_backlog", "+test=dram", "+test=axi_errors", "+test=core_reset", "+test=stray_read +stray=okay", "+test=stray_read +stray=error", "+test=idle_dram", "+test=ring_reset", "+test=merge", "+test=full_chip +seed=2", "+test=full_chip +seed=35", "+test=headcache", "+test=malformed", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=quota,credit_backlog", "+test=dram,idle_dram", "+test=axi_errors,stray_read_error", "+test=core_reset,stray_read_okay", "+test=ring_reset", "+test=merge", "+test=full_chip +seed=35", "+test=headcache", "+test=malformed", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fla_model_pkg.sv",

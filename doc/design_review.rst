@@ -11,7 +11,8 @@ the interface allows.
 
 The last column names the testbench run (``+test=NAME``) or flow run that
 shows each fix holds. Every bench run in the design file has been made on the RTL,
-and all seventeen pass. The D rows' runs fail on the RTL before their fixes. The physical rows stay open until their
+and all twelve pass. A run may chain tests, each after a core reset. The D
+rows' runs fail on the RTL before their fixes. The physical rows stay open until their
 flow runs are made at every level.
 
 .. list-table::
@@ -231,7 +232,7 @@ flow runs are made at every level.
      - The refill entry, its pool and the read queue load only on a beat of a
        read in flight. Other beats are accepted and dropped. The write
        response path was already gated by the spill entry awaiting it.
-     - ``stray_read +stray=okay``, ``stray_read +stray=error``
+     - ``stray_read_okay`` (in the run after ``core_reset``), ``stray_read_error`` (after ``axi_errors``)
    * - D2
      - Tenants 0 to 47 each stand at 15 freed extents and wrap in the same 12
        cycles, then tenant 63 wraps 20 times while it waits behind them. Its
@@ -243,7 +244,7 @@ flow runs are made at every level.
        and one release takes a tenant's credits and refunds together. A
        release waits at most 320 cycles, and the 12-bit owed amount holds what
        a tenant can be owed in that time.
-     - ``credit_backlog`` (also every tenant freeing on every lane)
+     - ``credit_backlog`` (in the run after ``quota``; also every tenant freeing on every lane)
    * - D3
      - Pools 8 to 15 have size 0 and fill the chip. The lanes' pops wait on
        pools 0 and 1, whose chunks are all in DRAM, a refill of pool 0 waits
@@ -255,7 +256,7 @@ flow runs are made at every level.
        one stays after a read issued in the same cycle, which only a refill
        for a waiting lane may take. Such a refill can always be
        issued and land, and its pop frees a slot.
-     - ``full_chip``, ``merge`` (every slot used without chunks in DRAM)
+     - ``full_chip +seed=35``, ``merge`` (every slot used without chunks in DRAM)
    * - D4
      - With the host idle, pool 0 (the only pool with a region) is spilled as
        its chunks arrive, refilled below four on chip and spilled again,
@@ -263,7 +264,7 @@ flow runs are made at every level.
      - moderate
      - A pool is spilled only above four chunks on chip, so a spill never calls
        for a refill and a refill never makes its pool spillable.
-     - ``idle_dram``, ``headcache`` (a spill in flight with pops waiting on it)
+     - ``idle_dram`` (in the run after ``dram``), ``headcache`` (a spill in flight with pops waiting on it)
 
 Work that changes the architecture later gets the same review, and its rows
 are added here.

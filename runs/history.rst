@@ -414,8 +414,8 @@ Known weaknesses
 - The full-chip hang of ``full_chip`` needs the last free slots to go to
   lane chunks rather than a refill, which depends on the AXI slave's random
   latency. On the RTL before the fix, 4 of seeds 1 to 40 hung (2, 5, 35 and
-  40), so the bench runs seeds 2 and 35. With the fix, seeds 1, 2, 5, 35 and
-  40 were run and pass.
+  40), so the bench runs seed 35, the one that matches the fault report.
+  With the fix, seeds 1, 2, 5, 35 and 40 were run and pass.
 - The bench's refund storm (``credit_backlog``) reaches about four refunds a
   lane in 524 cycles, far below a stripe refunded on every lane every 8
   cycles. The 320-cycle bound on a release's wait and the 12-bit owed

@@ -4,7 +4,7 @@ module fla_tb;
   import fla_model_pkg::*;
   import fla_tb_pkg::*;
 
-  localparam int CYCLE_LIMIT = 60000;
+  localparam int CYCLE_LIMIT = 200000;
   localparam int STALL_LIMIT = 2000;      // four times the slowest refill the AXI model gives
 
   // CLOCKS AND RESETS
@@ -325,6 +325,27 @@ module fla_tb;
       board.core_reset_rose();
       wait_ports_open();
       board.power_on = 1'b0;
+    endtask
+
+    // The next test of a run starts from a core reset with the AXI slave as at power-on.
+    task next_test();
+      wait_idle(20000);
+      core_reset(60);
+      ports_reopened();
+      board.read_latency_min = 2;
+      board.read_latency_max = 40;
+      board.write_latency_min = 20;
+      board.write_latency_max = 120;
+      board.spill_error_percent = 0;
+      board.refill_error_percent = 0;
+      board.spill_error_pool.delete();
+      board.refill_error_pool.delete();
+      board.hold_reads = 1'b0;
+      board.hold_writes = 1'b0;
+      board.largest_pool = -1;
+      board.aw_ready_percent = 80;
+      board.w_ready_percent = 80;
+      board.ar_ready_percent = 80;
     endtask
 
     // Core reset alone: the pin falls and rises at random points of a period.
@@ -1398,14 +1419,8 @@ module fla_tb;
     // STRAY DRAM ANSWERS
     // The AXI slave holds spill responses and refill data over a core reset, so its drain times out.
     // They arrive once the host ports are ready again and every region reads 0, and they must be taken
-    // and dropped. +stray=okay or +stray=error gives their response.
-    task test_stray_read();
-      string response;
-      response = "";
-      void'($value$plusargs("stray=%s", response));
-      if (response != "okay" && response != "error") begin
-        board.fail($sformatf("stray_read needs +stray=okay or +stray=error, not '%s'", response));
-      end
+    // and dropped, with OKAY (stray_read_okay) or with error responses (stray_read_error).
+    task test_stray_read(bit error_response);
       set_regions(400);
       board.write_latency_min = 2;
       board.write_latency_max = 8;
@@ -1414,7 +1429,7 @@ module fla_tb;
       wait_axi_quiet(20000);
       board.write_latency_min = 20;
       board.write_latency_max = 120;
-      stray_round(response == "error");
+      stray_round(error_response);
     endtask
 
     task stray_round(bit error_response);
@@ -2178,23 +2193,40 @@ module fla_tb;
     wait (board != null);
     tests = new();
     tests.start();
-    case (test)
-      "workload": tests.test_workload();
-      "quota": tests.test_quota();
-      "credit_backlog": tests.test_credit_backlog();
-      "dram": tests.test_dram();
-      "axi_errors": tests.test_axi_errors();
-      "core_reset": tests.test_core_reset();
-      "stray_read": tests.test_stray_read();
-      "idle_dram": tests.test_idle_dram();
-      "ring_reset": tests.test_ring_reset();
-      "merge": tests.test_merge();
-      "full_chip": tests.test_full_chip();
-      "headcache": tests.test_headcache();
-      "malformed": tests.test_malformed();
-      "random": tests.test_random();
-      default: board.fail($sformatf("unknown test %s", test));
-    endcase
+
+    // A run may name several tests, separated by commas, each after a core reset.
+    begin
+      string names[$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          names.push_back(test.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (i > 0) tests.next_test();
+        case (names[i])
+          "workload": tests.test_workload();
+          "quota": tests.test_quota();
+          "credit_backlog": tests.test_credit_backlog();
+          "dram": tests.test_dram();
+          "axi_errors": tests.test_axi_errors();
+          "core_reset": tests.test_core_reset();
+          "stray_read_okay": tests.test_stray_read(1'b0);
+          "stray_read_error": tests.test_stray_read(1'b1);
+          "idle_dram": tests.test_idle_dram();
+          "ring_reset": tests.test_ring_reset();
+          "merge": tests.test_merge();
+          "full_chip": tests.test_full_chip();
+          "headcache": tests.test_headcache();
+          "malformed": tests.test_malformed();
+          "random": tests.test_random();
+          default: board.fail($sformatf("unknown test %s", names[i]));
+        endcase
+      end
+    end
     tests.finish_run();
   end
 
