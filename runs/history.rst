@@ -428,3 +428,11 @@ Known weaknesses
   new transfer of the same channel is in flight pairs with that transfer, as
   the specification's weaknesses say; ``stray_read`` delivers them with
   nothing in flight.
+- The mended credit counters give each of the 64 tenants a 12-bit owed
+  amount and its own adder, about 7,400 more synthesized cells at the top
+  (r25). One shared adder for the one refund a cycle, beside an incrementer
+  a tenant for the wraps, would need fewer.
+- The scan hop from the ``scan_in[29]`` port to ``u_lane_regs1.fill_data[27]``
+  misses hold by 10.5 ps at SS in r25. The top's ECO read it at -7.4 ps at
+  SS after its reroute, which follows its repair, and no stage repairs after
+  the reroute.

@@ -495,3 +495,12 @@ record beside this file.
      - 0
      - 0
      - 3,228.0
+   * - r25
+     - all
+     - the four mends of 8c664bb laid out at every level from a clean build folder, each level's whole sign-off and the project's checks: lane PASS, stack OPEN (slew at FF), top FAIL (levels, record; open: slack, electrical, goals) with setup met and routing, DRC, LVS and IR clean; flat timing misses
+     - +9.1
+     - 0.0
+     - -10.5 (SS), -0.4 (FF)
+     - 0
+     - 0
+     - 4,095.8
