@@ -9,26 +9,45 @@ registers are specified in *Dolerite-FLA interface*, and the design in
 *Dolerite-FLA specification*.
 
 The block is not signed off. Every measured figure below comes from the
-databases that the hand-off ships, those of release 1.0 (commit 28883af,
-recorded as run r23), and is taken from that run's sign-off reports or from
-the flat timing of its three final databases (``scripts/flat_timing.sh``).
-In that run the lane and the stack pass sign-off and the top fails. The top's
-routing check finds 168 shorts, DRC 75 markers in 6 rules and LVS 42 shorts,
-VDD and VSS among them, nearly all at x 51 to 57 um over lane 0's return
-pins.
+databases that the hand-off ships, those of run r25 (layout inputs of commit
+8c664bb), and is taken from that run's sign-off and build reports or from the
+flat timing of its three final databases (``scripts/flat_timing.sh``). In that
+run the lane passes sign-off and the stack is open on its slew at FF. The
+top's routing, DRC, LVS and IR checks are clean. Its sign-off is open on hold,
+slew and the refill rate, and its verdict is FAIL on the levels check, which
+needs the stack to pass, and on the record check, whose recorded figures are
+not those of r25.
 
 Outline and pins
 ----------------
 
-The die's origin is at its lower left corner, and the core is inset 1.08 um
-on every side. Signals route on M1 to M7 and the VDD and VSS mesh covers the
-whole outline on M8 and M9, so the chip routes nothing over the block. Lanes 0
-to 3 (``u_lane0`` to ``u_lane3``) sit west to east along the south edge,
-10.8 um apart. The stack (``u_stack``) sits north of them across the channel
-and east of the monitor keep-out, and the quota SRAM, mirrored, sits in the
-top's own region to the west. The die outline, the placement of the
-partitions and the quota SRAM, and the span of each pin row must be taken from
-the shipped top's database and LEF abstract.
+The die is 381.888 x 183.6 um (70,114.6 um\ :sup:`2`) with its origin at
+the lower left corner, and the core is inset 1.08 um on every side. Signals
+route on M1 to M7 and the VDD and VSS mesh covers the whole outline on M8 and
+M9, so the chip routes nothing over the block. Lanes 0 to 3 (``u_lane0`` to
+``u_lane3``) sit west to east along the south edge, 10.8 um apart. The stack
+(``u_stack``) sits north of them across an 11.616 um channel and east of the
+monitor keep-out, and the quota SRAM, mirrored, sits in the top's own region
+to the west. The top's floorplan places them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - lower left (um)
+     - size (um)
+   * - lanes 0 to 3
+     - x = 4.32, 82.08, 159.84, 237.6, y = 10.368
+     - 66.96 x 56.16
+   * - stack
+     - (139.968, 78.144)
+     - 237.6 x 101.52
+   * - quota SRAM
+     - (15.12, 114.624)
+     - 8.36 x 28.0
+
+The span of each pin row must be taken from the shipped top's database and
+LEF abstract.
 
 Pins sit on the south, north and west edges, in the order below. South and
 north pins are on the vertical layers, west pins on the horizontal ones.
@@ -90,32 +109,39 @@ Clocks
    * - clock
      - ``func``
      - ``shift``
+     - sinks
+     - latency at SS (ps)
+     - latency at FF (ps)
    * - ``clk``
      - 1.111 ns
      - 10 ns
+     - 22,235
+     - 487.4 to 548.0
+     - 295.9 to 349.9
    * - ``ring_clk``
      - 4.0 ns
      - 10 ns
+     - 85
+     - 100.8 to 108.5
+     - 61.0 to 68.3
 
-``ring_clk`` is asynchronous to ``clk``. In the flat timing of the shipped
-databases, each with its own extracted parasitics, every ``clk`` register and
-SRAM clock pin sees the clock 480.8 to 614.4 ps after the block's clock pin at
-SS, without derate. The skew is 133.5 ps at SS and 115.6 ps at FF, against
-100 ps, and the latest late-derated insertion is 645.1 ps at SS, against the
-595 ps limit. These misses stand open. The ``clk`` latencies at FF, the
-``ring_clk`` latencies and the sink counts must be taken from the flat timing
-reports of the shipped databases (``make flat-timing``).
+``ring_clk`` is asynchronous to ``clk``. The latencies run from the block's
+clock pin to every register and SRAM clock pin, without derate, in the flat
+timing of the shipped databases, each with its own extracted parasitics. The
+``clk`` skew is 60.6 ps at SS and 54.0 ps at FF, against 100 ps, and the
+latest late-derated insertion is 575.4 ps at SS, against the 595 ps limit.
 
 The port budgets count from the mean clock arrival at the registers behind the
-ports, which the constraints read from the database. For the host and AXI
+ports, which the constraints read from the database. The top's sign-off gives
+a mean arrival of 514.4 ps at SS and 318.8 ps at FF for ``clk``, and of
+101.8 ps and 63.5 ps for ``ring_clk``. For the host and AXI
 ports those registers lie inside the partitions, so the arrival differs by
 interface. The chip's tree should therefore reach the ``clk`` pin ahead of
 each neighbour's port flops by that interface's own mean arrival, so that both
 ends of the path see the clock together, and time each interface against its
-own figure rather than the common mean. The mean arrival of each clock, and
-the mean arrival at the registers that each interface's paths start or end at
-(clock gates left out), must be measured on the shipped databases with the
-hand-off SDC of ``func``.
+own figure rather than the common mean. The mean arrival at the registers
+that each interface's paths start or end at (clock gates left out) must be
+measured on the shipped databases with the hand-off SDC of ``func``.
 
 The clock latency budget of each partition and of the top's own registers is
 given once, in *Dolerite-FLA specification*, section Clock latency budget.
@@ -124,25 +150,43 @@ Against it, the flat timing of the shipped databases gave:
 .. list-table::
    :header-rows: 1
 
-   * - clock sinks
-     - SS (ps)
-     - FF (ps)
-   * - lane and stack clock pins, delivered
-     - every pin in its window
-     - 
-   * - inside the lanes
-     - 
-     - from 121.7 (window 123 to 153)
-   * - inside the stack
-     - 254.8 to 292.6 (window 255 to 305)
-     - 
+   * - clock pin
+     - delivered at SS (ps)
+     - delivered at FF (ps)
+     - inside at SS (ps)
+     - inside at FF (ps)
+   * - ``u_lane0``
+     - 298.4
+     - 178.0
+     - 207.7 to 237.4
+     - 121.7 to 142.8 (window 123 to 153)
+   * - ``u_lane1``
+     - 289.5
+     - 177.3
+     - 207.7 to 237.4
+     - 121.7 to 142.8 (window 123 to 153)
+   * - ``u_lane2``
+     - 296.2
+     - 188.7
+     - 207.7 to 237.4
+     - 121.7 to 142.8 (window 123 to 153)
+   * - ``u_lane3``
+     - 310.6 (window 255 to 305)
+     - 202.3
+     - 207.7 to 237.4
+     - 121.7 to 142.8 (window 123 to 153)
+   * - ``u_stack``
+     - 244.3
+     - 158.0
+     - 266.8 to 301.2
+     - 167.9 to 192.0 (window 153 to 183)
    * - top's own registers
-     - 480.8 to 614.4 (window 460 to 560)
-     - 291.1 to 406.7 (window 276 to 366)
+     - 487.4 to 537.2
+     - 295.9 to 349.0
+     - 
+     - 
 
-A window is shown where a figure misses it. The delivered latency at each
-partition clock pin, and the inside latencies that the table leaves blank,
-must be taken from the flat timing reports of the shipped databases.
+A window is shown where a figure misses it. These misses stand open.
 
 Port budgets
 ------------
@@ -194,13 +238,13 @@ data changes no earlier than that mean arrival. Inputs are timed with a
 
 In ``shift`` the host, AXI and ring ports keep their functional budgets,
 because the same ports face the same logic. The top's sign-off, with its
-partitions timed by their Liberty views, reads a worst setup slack of +1.9 ps
-at SS and a worst hold slack of -16.7 ps at FF, on 37 endpoints that are all
-scan hops inside ``u_credit``. In flat timing the worst setup slack at SS
-is +9.0 ps. At FF the worst hold slack is -16.7 ps on the top's scan hops,
-and paths from lanes 1 to 3 and the stack into the top's registers miss hold
-by up to 13.4 ps. The worst slack on each port budget must be taken from the
-sign-off timing reports of the shipped run.
+partitions timed by their Liberty views, reads a worst setup slack of +9.1 ps
+at SS, from ``axi_rvalid`` into the stack. Its hold misses on one endpoint
+only, the scan hop from ``scan_in[29]`` into ``u_lane_regs1.fill_data[27]``,
+by 10.5 ps at SS and 0.4 ps at FF. In flat timing the worst setup slack at SS
+is +1.2 ps, inside the stack, and the same scan hop misses hold by 10.2 ps at
+SS. At FF the worst flat hold slack is +2.6 ps. The worst slack on each port
+budget must be taken from the sign-off timing reports of the shipped run.
 
 Resets
 ------
@@ -238,7 +282,8 @@ Scan
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Each chain
 holds one clock domain, and every scan flop inverts, so a chain's output is
 inverted when its flop count is odd. A chain holds at most 1,000 flops. The
-scan flush check of the shipped run passed on every chain.
+lengths below are those of the shipped run's scan chain reports, and its scan
+shift check passed on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -246,22 +291,36 @@ scan flush check of the shipped run passed on every chain.
    * - ``scan_in`` and ``scan_out`` bits
      - level
      - domain
+     - flops a chain
+     - output
    * - ``[3:0]``, ``[7:4]``, ``[11:8]``, ``[15:12]``
      - lanes 0 to 3
      - ``clk``
-   * - ``[25:16]``
+     - 553
+     - inverted
+   * - ``[16]``, ``[18]``, ``[20]``, ``[22]``, ``[24]``
      - stack
      - ``clk``
+     - 917
+     - inverted
+   * - ``[17]``, ``[19]``, ``[21]``, ``[23]``, ``[25]``
+     - stack
+     - ``clk``
+     - 918
+     - true
    * - ``[30:26]``
      - top
      - ``clk``
+     - 836
+     - true
    * - ``[31]``
      - top (ring node)
      - ``ring_clk``
+     - 79
+     - inverted
 
-The flop count of each chain, and with it which outputs are inverted and how
-many shift cycles a full load takes, must be taken from the shipped run's
-scan chain reports (``build/<level>/scan_chains.rpt``).
+The longest chain is 918 flops, so a full load takes 918 shift cycles
+(9.18 us at 100 MHz).
 
 Register ring and bring-up
 --------------------------
@@ -327,26 +386,29 @@ package and in the chip's own grid is outside it.
    * - lane
      - 0.5%
      - 3.5 mV
-     - within its share
-     - within its share
+     - 0.32% (2.21 mV)
+     - 0.35% (2.47 mV)
    * - stack
      - 0.5%
      - 3.5 mV
-     - within its share
-     - within its share
+     - 0.28% (1.97 mV)
+     - 0.28% (1.98 mV)
    * - top
      - 2.5%
      - 17.5 mV
-     - 3.98%
-     - 5.33%
+     - 1.76% (12.3 mV)
+     - 1.95% (13.7 mV)
 
-The top's drop misses its share. Its analysis draws each partition's current
-at the centre of the partition's supply pins. The partitions' drops, and
-where on each rail the top's worst drop lies, must be taken from the IR
-reports of the shipped run's sign-off.
+Every level is within its share. The top's analysis draws each partition's
+current at the centre of the partition's supply pins, and its worst drop lies
+at those points, in lane 1 at (116.1, 38.448) um on VDD and in lane 0 at
+(38.148, 38.448) um on VSS. The lane's worst drop lies at its free batch
+SRAM, at (55.728, 36.99) um on VDD and (55.728, 37.26) um on VSS. The
+stack's lies at SRAM banks, bank 3 of group 0 at (37.088, 73.008) um on VDD
+and bank 2 of group 1 at (200.384, 72.624) um on VSS.
 
-The block drew 176.7 mW at TT on the workload run, counting each lane at the
-20.2 mW and the stack at the 82.3 mW of their own runs. The SRAMs are
+The block drew 180.2 mW at TT on the workload run, counting each lane at the
+20.2 mW and the stack at the 82.8 mW of their own runs. The SRAMs are
 assumed to draw 84 mW in all (6 mW for each of the eight 256 x 64 banks and
 4 mW for each of the nine 1R1W macros), since the macros have no power view.
 
@@ -388,17 +450,19 @@ Open for integration
 --------------------
 
 The block is not signed off until the sign-off run passes at every level. The
-shipped top's routing, DRC, LVS and IR misses are given above. The first three
+top's setup is met, and its routing, DRC, LVS and IR are clean. The first five
 items below stand in ``signoff/pending``, and the last is a point of these
 notes.
 
-- The top's hold at FF, -16.7 ps on 37 endpoints, all scan hops inside
-  ``u_credit``.
-- The top's slew, 118 pins over 320 ps at SS, the worst 454.5 ps at
-  ``u_lane_regs2.fill_data[94]``.
-- Flat timing. At SS the late-derated insertion is 645.1 ps, the skew
-  133.5 ps, the top's own registers reach 614.4 ps and the stack's inside
-  latency starts at 254.8 ps. At FF the skew is 115.6 ps, the top's own
-  registers reach 406.7 ps, the lanes' inside latency starts at 121.7 ps and
-  hold misses by up to 16.7 ps.
+- The top's hold, -10.5 ps at SS and -0.4 ps at FF, on one scan input hop
+  (``scan_in[29]`` into ``u_lane_regs1.fill_data[27]``).
+- The top's slew, 30 pins over 320 ps at SS, 29 of them at the strip
+  repeaters' inputs, the worst 379.7 ps at ``strip_buffer_288/A``.
+- The stack's slew at FF, 10 pins up to 323.0 ps on one buffer's net.
+- Flat timing. At SS lane 3's clock pin sees 310.6 ps against 255 to 305 ps,
+  and the scan hop above misses hold. At FF there are 21 misses, all inside
+  latencies, the lanes' from 121.7 ps against 123 to 153 ps and the stack's
+  up to 192.0 ps against 153 to 183 ps.
+- The rate while the pools refill from DRAM, 1,022 allocations and 592 frees
+  a kilocycle against 4,000.
 - No channel for the monitor's signals.
