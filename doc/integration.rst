@@ -14,9 +14,7 @@ databases that the hand-off ships, those of run r25 (layout inputs of commit
 flat timing of its three final databases (``scripts/flat_timing.sh``). In that
 run the lane passes sign-off and the stack is open on its slew at FF. The
 top's routing, DRC, LVS and IR checks are clean. Its sign-off is open on hold,
-slew and the refill rate, and its verdict is FAIL on the levels check, which
-needs the stack to pass, and on the record check, whose recorded figures are
-not those of r25.
+slew, the refill rate and the levels check, which is open while the stack is.
 
 Outline and pins
 ----------------

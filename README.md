@@ -9,86 +9,99 @@ in two levels: four lane partitions (`fla_lane`), one stack partition
 (`fla_stack`) and the top (`fla_top`) with tenant quota, arbitration and the
 register ring, 17 SRAMs in all.
 
-![Top after its ECO, on the partitions' final views (r24)](runs/img/fla_top_final.png)
+![Top after its ECO, on the partitions' final views (r25)](runs/img/fla_top_final.png)
 
-The top of run r24: lanes 0 to 3 along the south, the stack to the north-east,
+The top of run r25: lanes 0 to 3 along the south, the stack to the north-east,
 the monitor keep-out (red) above lane 1 and the quota SRAM to the west.
 
 ## Status
 
-The design is not signed off: the lane and the stack are, the top is not.
+The design is not signed off. The lane is; the stack and the top are open on
+the items in `signoff/pending`.
 
-Release 1.0 is commit 28883af (run r23): one `make -j3 signoff` from a clean
-checkout, then `signoff run signoff/NAME.toml --release` on each level.
+Commit 8c664bb mends four faults found at the block's ports (stray read data
+after a core reset, credits lost behind a backlog, a full-chip hang, and an
+idle spill and refill loop), and run r25 laid every level out again from
+8c664bb's layout inputs in a clean build folder. Each level's whole sign-off
+was then run with `--record`, on the bench of 1bfcf30 (twelve runs).
 
-| level | `make signoff` | `--release` |
-|---|---|---|
-| `fla_lane` | SIGNOFF PASS, 29 checks | SIGNOFF PASS |
-| `fla_stack` | SIGNOFF PASS, 29 checks | SIGNOFF PASS |
-| `fla_top` | SIGNOFF FAIL: clocks, record; open: routing, ir, drc, lvs, slack, electrical | SIGNOFF FAIL |
+| level | r25 sign-off |
+|---|---|
+| `fla_lane` | SIGNOFF PASS, 28 checks |
+| `fla_stack` | SIGNOFF OPEN, 27 checks passed; open: electrical (10 pins at FF, up to 323.0 ps) |
+| `fla_top` | SIGNOFF OPEN, 25 checks passed; open: slack (hold -10.5 ps on one scan hop), electrical (30 slew pins), levels (the stack is open), goals (rate with refills) |
 
-After the release, run r24 built the top of 4de9d7c on the same partitions.
-Its route and ECO end without a marker, and routing, DRC, LVS and clock
-checks are clean; setup (-3.6 ps), hold (-0.8 ps) and slew (35 pins) remain
-open. r24's top was not built by a clean `make signoff`, so release 1.0 still
-stands as the last whole run. The SRAMs have typical-only Liberty views, so
-every timing and power figure that passes through them is an estimate.
+Release 1.0 (commit 28883af, run r23) is the last release; its lane and
+stack were SIGNOFF PASS and its top SIGNOFF FAIL. The SRAMs have
+typical-only Liberty views, so every timing and power figure that passes
+through them is an estimate.
 
-| target | limit | lane (r23) | stack (r23) | top, release (r23, 28883af) | top (r24, 4de9d7c) |
+| target | limit | lane (r25) | stack (r25) | top (r25) | top, release 1.0 (r23) |
 |---|---|---|---|---|---|
-| allocations and frees a kilocycle, four lanes | at least 4,000 each | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
+| allocations and frees a kilocycle, four lanes, pools on chip | at least 4,000 each | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
+| the same with pools refilled from DRAM (reads of 2 to 40 cycles, writes of 20 to 120) | at least 4,000 each | | | **1,022, 592** | (770, 622; no limit then) |
 | first allocate response on a head-cache hit | at most 10 cycles | 10 | 10 | 10 | 10 |
-| setup slack at SS | at least 0 | +16.9 ps | +9.6 ps | +1.9 ps | **-3.6 ps** (`axi_rvalid` into the stack) |
-| hold slack at FF | at least 0 | +5.9 ps | +6.3 ps | **-16.7 ps** | **-0.8 ps** (one scan hop) |
-| signal slew | at most 320 ps | met | met | **118 pins**, worst 454.5 ps | **35 pins**, worst 411.2 ps |
-| clock slew at TT, port skew | 60 ps, 55.6 ps | 24.8 ps | 37.2 ps | 50.2 ps, 41.1 ps | 26.7 ps, 17.4 ps |
-| routing, DRC, LVS | clean | clean | clean | **168 shorts, 75 DRC markers, 42 LVS shorts** | clean |
-| static IR drop, worst rail | 0.5%, top 2.5% | met | met | **5.33%** | 1.95% (estimate, see r24) |
-| power at TT, workload run | | 20.2 mW | 82.3 mW | 176.7 mW | not judged (see r24) |
-| hold buffers | under 10% of cell area | 7.17% | 1.91% | **10.02%** | 7.92% |
-| SLVT share | at most 35% of cells | 9.6% | 7.2% | 3.9% | 3.8% |
-| die area | 3,780, 24,200, 70,400 um2 | 3,760.5 um2 | 24,033.4 um2 | 69,956 um2 | 69,956 um2 |
-| flat clock insertion, late | at most 595 ps | | | **645.1 ps** | 565.2 ps |
-| flat skew | at most 100 ps | | | **133.5 ps** SS, **115.6 ps** FF | 57.5 ps SS, 51.7 ps FF |
-| flat setup and hold, both modes | at least 0 | | | setup +9.0 ps; **hold -16.7 ps** at FF | setup +5.7 ps; **hold -0.8 ps** at FF |
-| flat clock latency budget | the specification's windows | | | **own registers to 614.4 ps**, lanes' inside from 121.7 ps at FF | **lanes' inside from 121.7 ps and stack's to 189.8 ps at FF** |
-| sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | **FAIL** | **FAIL** |
+| setup slack at SS | at least 0 | +16.9 ps | +1.2 ps | +9.1 ps | +1.9 ps |
+| hold slack at FF (SS) | at least 0 | +5.9 ps | +2.6 ps | **-0.4 ps (-10.5 ps)**, one scan hop | **-16.7 ps** |
+| signal slew | at most 320 ps | met | **10 pins at FF**, worst 323.0 ps | **30 pins at SS**, worst 379.7 ps | **118 pins**, worst 454.5 ps |
+| clock slew at TT, port skew | 60 ps, 55.6 ps | 24.8 ps, 12.1 ps | 25.1 ps, 21.4 ps | 25.2 ps, 24.4 ps | 50.2 ps, 41.1 ps |
+| routing, DRC, LVS | clean | clean | clean | clean | **168 shorts, 75 DRC markers, 42 LVS shorts** |
+| static IR drop, worst rail | 0.5%, top 2.5% | 0.35% | 0.28% | 1.95% | **5.33%** |
+| power at TT, workload run | | 20.2 mW | 82.8 mW | 180.2 mW | 176.7 mW |
+| hold buffers | under 10% of cell area | 7.17% | 2.00% | 6.47% | **10.02%** |
+| SLVT share | at most 35% of cells | 9.6% | 6.7% | 4.8% | 3.9% |
+| die area | 3,780, 24,200, 70,400 um2 | 3,760.5 um2 | 24,121.2 um2 | 70,114.6 um2 | 69,956 um2 |
+| cell area | | 1,713.5 um2 | 7,769.2 um2 | 4,095.8 um2 | 3,113.0 um2 |
+| flat clock insertion, late | at most 595 ps | | | 575.4 ps | **645.1 ps** |
+| flat skew | at most 100 ps | | | 60.6 ps SS, 54.0 ps FF | **133.5 ps** SS, **115.6 ps** FF |
+| flat setup and hold, both modes | at least 0 | | | setup +1.2 ps; **hold -10.2 ps** at SS | setup +9.0 ps; **hold -16.7 ps** at FF |
+| flat clock latency budget | the specification's windows | | | **u_lane3 delivered 310.6 ps at SS; lanes' inside from 121.7 ps and stack's to 192.0 ps at FF** | **own registers to 614.4 ps**, lanes' inside from 121.7 ps at FF |
+| sign-off verdict | SIGNOFF PASS | PASS | **OPEN** | **OPEN** | **FAIL** |
 
-Misses are in bold. The flat rows come from `scripts/flat_timing.sh`. r24's
-sign-off ran in a worktree without the partitions' own sign-off reports, so
-its levels check fails and its power and IR figures leave out the
-partitions' current; the IR figure shown is sign-off's ir check on r22's
-database with this grid and those reports. The records are in `runs/`
-(`runs/r23-release-1.0.rst`, `runs/r24-own-clock-balance-feed-straps.rst`),
-the run table in `runs/index.rst` and the history in `runs/history.rst`.
+Misses are in bold. The flat rows come from `scripts/flat_timing.sh` on r25's
+final databases. The top's cell area grew by about 1,000 um2 with the mended
+credit counters, which now keep a 12-bit owed amount a tenant (21,590
+synthesized cells against release 1.0's 14,995). The records are in `runs/`
+(`runs/r25-four-mends.rst`, `runs/r23-release-1.0.rst`), the run table in
+`runs/index.rst` and the history in `runs/history.rst`. No ECO script or patch
+of an earlier layout is kept outside the flow: each level's ECO is a stage of
+`make`.
 
 ## Closed and open
 
 Closed:
 
-- The specification, interface, review table and integration notes in `doc/`.
-- RTL of every unit at full size with `POOLS` = 16; the later changes are
-  listed with their reasons in `runs/history.rst`.
-- The self-checking testbench, its runs passing at every level, with the
-  throughput and latency goals met, and the stack's own port bench.
-- The lane and the stack from RTL to GDS, SIGNOFF PASS in release 1.0.
-- Release 1.0 run and recorded (r23).
-- At the top, since r24: routing, DRC and LVS clean, the clock checks met,
-  the hold-buffer share under 10%, and flat timing met at SS in both modes.
-- The project's checks, each seen failing on its case in `tests/cases/`.
-- CI, 17 of 17 steps in a fresh clone of d576fbb with an empty HOME.
+- The specification, interface and review table in `doc/`. The integration
+  notes give r25's figures.
+- RTL of every unit at full size with `POOLS` = 16, with the four mends of
+  8c664bb; the later changes are listed with their reasons in
+  `runs/history.rst`.
+- The self-checking testbench, its twelve runs passing at every level, each
+  of the four faults with a run that fails on the RTL before its mend, the
+  throughput and latency goals met with pools on chip, and the stack's own
+  port bench.
+- The lane from RTL to GDS, SIGNOFF PASS in r25.
+- At the top in r25: setup met, routing, DRC and LVS clean, IR drop within
+  2.5%, the clock checks met and the hold-buffer share under 10%.
+- The project's checks other than flat timing pass on r25 (four-state,
+  scan shift, hold buffers, SLVT, utilization, channels, proofs, abstracts),
+  and each is seen failing on its case in `tests/cases/`.
+- CI, 17 of 17 steps in a fresh clone of 1bfcf30 with an empty HOME.
 
 Open, each listed in `signoff/pending`:
 
-- Top setup -3.6 ps at SS on the `axi_rvalid` port into the stack, and hold
-  -0.8 ps at FF on one scan hop (r24).
-- Top slew: 35 pins over 320 ps at SS, the strip repeaters' inputs, and one
-  output at 24.2 fF (r24).
-- Flat timing at FF: the lanes' inside clock latency from 121.7 ps against
-  123 to 153 ps, the stack's to 189.8 ps against 153 to 183 ps, both set by
-  the partitions' own trees, and the hold hop above.
-- A clean `make signoff` of the r24 top with the partitions' own runs, which
-  would judge its IR drop, power and levels.
+- The rate while stripes draw on pools held in DRAM: 1,022 allocations and
+  592 frees a kilocycle against 4,000, bound by four one-beat reads and four
+  spills in flight.
+- Top hold -10.5 ps at SS and -0.4 ps at FF on one scan hop from the
+  `scan_in[29]` port (r25).
+- Top slew: 30 pins over 320 ps at SS, 29 of them strip repeaters' inputs
+  and one a stage output of the return chain (r25).
+- The stack's slew at FF: 10 pins up to 323.0 ps on one buffer's net (r25).
+- Flat timing: u_lane3's delivered clock at 310.6 ps at SS against 255 to
+  305 ps, the scan hold hop above, and at FF the lanes' inside latency from
+  121.7 ps against 123 to 153 ps and the stack's to 192.0 ps against 153 to
+  183 ps, both set by the partitions' own trees.
 
 Known weaknesses, and the mutants that survive with their reasons, are listed
 in `runs/history.rst`, section Known weaknesses.
