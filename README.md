@@ -86,7 +86,7 @@ Closed:
 - The project's checks other than flat timing pass on r25 (four-state,
   scan shift, hold buffers, SLVT, utilization, channels, proofs, abstracts),
   and each is seen failing on its case in `tests/cases/`.
-- CI, 17 of 17 steps in a fresh clone of 1bfcf30 with an empty HOME.
+- CI, 17 of 17 steps in a fresh clone of c35296c with an empty HOME.
 
 Open, each listed in `signoff/pending`:
 
